@@ -1,0 +1,333 @@
+Spree-LHM interface
+===================
+
+This note gives what is seen at the ports and registers of ``spree_lhm``. The
+behaviour behind them is in the specification.
+
+Ports
+-----
+
+Resets are active low. Every input is registered at its pin in its own clock
+domain unless the table says otherwise, and every output comes from a register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - core clock, 1.0625 GHz
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - core domain reset, at least 40 ns low
+   * - ``rx_clk_N``
+     - in
+     - 1
+     -
+     - recovered clock of lane N (N = 0..4), 830.08 MHz +/-100 ppm
+   * - ``rx_rst_n_N``
+     - in
+     - 1
+     - async
+     - lane N reset, at least 10 ns low
+   * - ``rx_data_N``
+     - in
+     - 128
+     - rx_clk_N
+     - received word, bit 0 earliest on the fiber
+   * - ``rx_valid_N``
+     - in
+     - 1
+     - rx_clk_N
+     - ``rx_data_N`` holds a word
+   * - ``fec_data``
+     - out
+     - 512
+     - core_clk
+     - logical lane ``k`` in bits ``128k+127:128k``
+   * - ``fec_valid``
+     - out
+     - 1
+     - core_clk
+     - ``fec_data`` holds a word
+   * - ``fec_epoch``
+     - out
+     - 4
+     - core_clk
+     - epoch of the map that produced ``fec_data``
+   * - ``fov_req_valid``
+     - out
+     - 1
+     - core_clk
+     - failover request to the far end
+   * - ``fov_req_epoch``
+     - out
+     - 4
+     - core_clk
+     - proposed epoch, current epoch + 1
+   * - ``fov_req_map``
+     - out
+     - 12
+     - core_clk
+     - proposed map, field ``k`` in bits ``3k+2:3k``
+   * - ``fov_ack``
+     - in
+     - 1
+     - core_clk
+     - one-cycle pulse: the far end accepted the request
+   * - ``fov_far_epoch``
+     - in
+     - 4
+     - core_clk
+     - epoch that the far end sends now
+   * - ``fov_far_map``
+     - in
+     - 12
+     - core_clk
+     - map that the far end sends now
+   * - ``pass_in``
+     - in
+     - 520
+     - core_clk
+     - transmit bus from the switch core
+   * - ``pass_out``
+     - out
+     - 520
+     - core_clk
+     - ``pass_in`` two core cycles later
+   * - ``apb_clk``
+     - in
+     - 1
+     -
+     - APB and telemetry clock, 200 MHz
+   * - ``apb_rst_n``
+     - in
+     - 1
+     - async
+     - apb domain reset, at least 40 ns low
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1
+     - apb_clk
+     - APB3 control
+   * - ``apb_paddr``
+     - in
+     - 12
+     - apb_clk
+     - byte address; bits 1:0 are ignored
+   * - ``apb_pwdata``
+     - in
+     - 32
+     - apb_clk
+     - write data
+   * - ``apb_prdata``
+     - out
+     - 32
+     - apb_clk
+     - read data, valid with ``apb_pready``
+   * - ``apb_pready``
+     - out
+     - 1
+     - apb_clk
+     - access ends in this cycle
+   * - ``apb_pslverr``
+     - out
+     - 1
+     - apb_clk
+     - access failed, valid with ``apb_pready``
+   * - ``telem_tdata``
+     - in
+     - 32
+     - apb_clk
+     - ``{laser_bias[15:0], rx_power[15:0]}`` of one lane
+   * - ``telem_tvalid``, ``telem_tlast``
+     - in
+     - 1
+     - apb_clk
+     - AXI4-Stream slave; ``tlast`` on the fifth beat of a packet
+   * - ``telem_tready``
+     - out
+     - 1
+     - apb_clk
+     - beat accepted when ``tvalid`` and ``tready`` are both 1
+   * - ``irq``
+     - out
+     - 1
+     - apb_clk
+     - level interrupt, ``IRQ_STATUS & IRQ_ENABLE`` not zero
+   * - ``scan_clk``
+     - in
+     - 1
+     -
+     - scan shift clock, 100 MHz
+   * - ``scan_mode``, ``scan_en``
+     - in
+     - 1
+     - static
+     - 0 in functional mode
+   * - ``scan_in``
+     - in
+     - 16
+     - scan_clk
+     - chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     - scan_clk
+     - chain outputs, 0 in the RTL before stitching
+
+APB access
+----------
+
+Every access takes at least five ``apb_clk`` cycles, because it is carried out
+in the core domain. ``apb_pready`` stays low until the core has answered. An
+access ends with ``apb_pslverr`` = 1 and read data 0 when the address is not in
+the map below, when the core is in reset as it starts, or when the core enters
+reset before it answers. A write that ends with an error changes nothing.
+
+Register map
+------------
+
+All registers are 32 bits at word addresses. Fields not listed read 0 and
+ignore writes. "W1C" bits are cleared by writing 1. Reset values apply after a
+core reset; an apb reset changes no register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x53504C48
+     - identification
+   * - 0x004
+     - ``CTRL``
+     - RW
+     - 0x3
+     - [0] failover enable, [1] scoring enable
+   * - 0x008
+     - ``COMMAND``
+     - WO
+     - 0
+     - writes of 1 start an action, reads return 0: [0] cancel the outstanding
+       failover request, [1] realign every lane, [2] force a failover of the lane
+       in [6:4]
+   * - 0x00C
+     - ``FOV_TIMEOUT``
+     - RW
+     - 0x10000
+     - [23:0] request timeout in core cycles
+   * - 0x010
+     - ``IRQ_STATUS``
+     - W1C
+     - 0
+     - events, see below
+   * - 0x014
+     - ``IRQ_ENABLE``
+     - RW
+     - 0
+     - one enable bit per ``IRQ_STATUS`` bit
+   * - 0x018
+     - ``LANE_STATUS``
+     - RO
+     -
+     - [4:0] locked, [9:5] alive, [14:10] in the group, [19:15] flagged,
+       [20] output enabled
+   * - 0x01C
+     - ``MAP_STATUS``
+     - RO
+     -
+     - [3:0] current epoch, [15:4] current map, [16] map known, [20:17] pending
+       epoch, [21] request outstanding, [22] acknowledge seen, [23] request
+       timed out
+   * - 0x020
+     - ``PENDING_MAP``
+     - RO
+     -
+     - [11:0] map of the outstanding request
+   * - 0x024
+     - ``EVENT_COUNTS``
+     - RO
+     - 0
+     - [7:0] realigns, [15:8] joins, [23:16] resyncs, [31:24] committed
+       failovers, each wrapping
+   * - 0x028
+     - ``TICKS``
+     - RO
+     - 0
+     - [15:0] ticks taken, [31:16] scoring passes, each wrapping
+   * - 0x030
+     - ``ERR_SLOPE_LIMIT``
+     - RW
+     - 0xFFFFFFFF
+     - error-delta slope limit
+   * - 0x034
+     - ``BIAS_SLOPE_LIMIT``
+     - RW
+     - 0xFFFFFFFF
+     - laser bias slope limit
+   * - 0x038
+     - ``POWER_SLOPE_LIMIT``
+     - RW
+     - 0xFFFFFFFF
+     - receive power slope limit (falling)
+   * - 0x03C
+     - ``ERR_SUM_LIMIT``
+     - RW
+     - 0x00060000
+     - limit on the sum of error deltas over the window
+   * - 0x040 + 4N
+     - ``LANE_ERRORS_N``
+     - RO
+     - 0
+     - [15:0] lane N's error counter as seen by the core
+   * - 0x060 + 4N
+     - ``LANE_SCORE_N``
+     - RO
+     - 0
+     - error-delta slope numerator ``F`` of lane N from the last pass, shifted
+       right by 4 and saturated to 32-bit signed
+
+Interrupt events
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Event
+   * - 0
+     - realign started
+   * - 1
+     - lane joined the group
+   * - 2
+     - map resync
+   * - 3
+     - failover request timed out before the commit
+   * - 4
+     - failover committed
+   * - 5
+     - failover ended without an acknowledge
+   * - 6
+     - mapped lane overflowed
+   * - 7
+     - telemetry framing error
+   * - 8
+     - scoring pass finished
+   * - 9
+     - failover request withdrawn (cancel or resync)
+   * - 10
+     - acknowledge with no request outstanding
