@@ -114,8 +114,11 @@ Bit ``b`` (0..7) of the BIP-8 is the XOR of bits ``b, b+8, ..., b+120`` of every
 data word of one marker period, from the word after a marker up to the word
 before the next marker. The next marker carries it in bits 55:48. When locked,
 the lane compares its own parity with that field and adds the number of
-differing bits (0..8) to a pending count. The first marker after lock is not
-compared, because its period was not counted whole.
+differing bits (0..8) to a pending count. A period is compared only when the
+lane was already locked at the marker that opened it, so the marker that makes
+the lane locked opens the first compared period, and the marker after it is the
+first one compared. A marker that is missed while locked still closes its period
+and its BIP field is compared.
 
 The 16-bit error counter takes one count from the pending count each cycle, so
 its Gray copy changes by one bit per ``rx_clk_N`` cycle. It wraps. It is reset

@@ -1,0 +1,42 @@
+SHELL := /bin/bash
+BUILD ?= build
+THREADS ?= 4
+
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+MACRO_MODELS := rtl/macros/fakeregfile_64x64.v rtl/macros/fakeram_256x64.v
+CELL_MODELS := tb/models/ICGx2_ASAP7_75t_R.v
+BENCH := tb/spree_lhm_tb.sv
+RUNS := $(shell python3 -c 'import json; print(" ".join(a.split("=")[1] for a in json.load(open("design.json"))["bench"]["plusargs"]))')
+
+.PHONY: all check lint bench sim model signoff clean
+
+all: check
+
+# LINT AND LOCAL SIMULATION
+lint:
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL --top-module spree_lhm $(RTL) $(MACRO_MODELS) $(CELL_MODELS)
+
+$(BUILD)/sim/Vspree_lhm_tb: $(RTL) $(MACRO_MODELS) $(CELL_MODELS) $(BENCH)
+	mkdir -p $(BUILD)/sim
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT --timescale 1ns/1fs -j $(THREADS) \
+	  --top-module spree_lhm_tb --Mdir $(BUILD)/sim -o Vspree_lhm_tb $(RTL) $(MACRO_MODELS) $(CELL_MODELS) $(BENCH) > $(BUILD)/sim/build.log
+
+# One run: make sim TEST=lock
+sim: $(BUILD)/sim/Vspree_lhm_tb
+	$(BUILD)/sim/Vspree_lhm_tb +test=$(TEST) +period_ns=0.941
+
+bench: $(BUILD)/sim/Vspree_lhm_tb
+	for run in $(RUNS); do $(BUILD)/sim/Vspree_lhm_tb +test=$$run +period_ns=0.941 | tail -1 | sed "s/^/$$run: /"; done
+
+# SIGN-OFF
+check:
+	signoff run signoff/spree_lhm.toml --only lock,design,bench --out $(BUILD)/signoff/check
+
+signoff:
+	signoff run signoff/spree_lhm.toml --out $(BUILD)/signoff/full
+
+clean:
+	rm -rf $(BUILD)/sim $(BUILD)/signoff
+
+-include flow/flow.mk
+-include model/model.mk
