@@ -72,7 +72,7 @@ domain unless the table says otherwise, and every output comes from a register.
      - out
      - 4
      - core_clk
-     - proposed epoch, current epoch + 1
+     - proposed epoch, the current epoch + 1 when the request is raised
    * - ``fov_req_map``
      - out
      - 12
@@ -197,7 +197,8 @@ Register map
 ------------
 
 All registers are 32 bits at word addresses. Fields not listed read 0 and
-ignore writes. "W1C" bits are cleared by writing 1. Reset values apply after a
+ignore writes. A write to a read-only register is ignored and ends without
+error. "W1C" bits are cleared by writing 1. Reset values apply after a
 core reset; an apb reset changes no register.
 
 .. list-table::
@@ -250,14 +251,15 @@ core reset; an apb reset changes no register.
      - ``MAP_STATUS``
      - RO
      -
-     - [3:0] current epoch, [15:4] current map, [16] map known, [20:17] pending
-       epoch, [21] request outstanding, [22] acknowledge seen, [23] request
-       timed out
+     - [3:0] current epoch, [15:4] current map, [16] map known, [20:17] epoch
+       of the last request, [21] request outstanding, [22] acknowledge seen and
+       [23] timed out for the last request (both clear when a request is
+       raised)
    * - 0x020
      - ``PENDING_MAP``
      - RO
      -
-     - [11:0] map of the outstanding request
+     - [11:0] map of the last request
    * - 0x024
      - ``EVENT_COUNTS``
      - RO
@@ -331,3 +333,94 @@ Interrupt events
      - failover request withdrawn (cancel or resync)
    * - 10
      - acknowledge with no request outstanding
+
+Requests that meet
+------------------
+
+Two requests can reach the block in the same cycle, or one can arrive while
+another is still being carried out. The table gives the outcome seen at the
+ports and registers in each case, or states that the order is free. The rules
+behind the failover cases are in the specification, section Failover
+controller.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - An APB write to a configuration register while the core applies an
+       earlier access
+     - The core applies accesses one at a time. ``apb_pready`` stays low for
+       the second access until the first has been answered. A write takes
+       effect in the core in the core cycle in which it is answered, so a read
+       that follows it returns the new value.
+   * - A W1C write to ``IRQ_STATUS`` in the same core cycle as a new event on
+       the same bit
+     - The event wins and the bit stays set. Other bits written with 1 are
+       cleared as usual.
+   * - Telemetry back-pressure
+     - ``telem_tready`` is 0 while the telemetry FIFO is full, while
+       ``core_up`` is low and while the apb domain is in reset. A beat is taken
+       only in a cycle in which ``telem_tvalid`` and ``telem_tready`` are both
+       1. Beats held in the FIFO when the core is reset are discarded.
+   * - A tick arrives while a scoring pass runs
+     - The packet waits in the telemetry FIFO, and ``telem_tready`` falls once
+       the FIFO is full. The core reads the packet after the pass ends, so no
+       tick is lost.
+   * - A lane is flagged while a failover request is outstanding
+     - No second request is made. The lane is moved at the first pass that
+       ends after the outstanding request has ended, if a spare is alive, in
+       the group and not flagged at that pass.
+   * - Two lanes are flagged at the same pass
+     - The flagged mapped lane with the lowest physical lane number is moved
+       first. The other waits as in the case above. Note that the vacated lane
+       becomes the spare, so the second lane can move only after the vacated
+       lane is no longer flagged.
+   * - A scoring pass ends in the same core cycle as a failover commit
+     - The flags are taken at the end of the pass. The controller decides in
+       the next cycle with the map after the commit, in which the vacated lane
+       is the spare. A new request follows from this pass only if the
+       acknowledge had already been seen, so that the commit ended the
+       outstanding request.
+   * - A ``COMMAND`` cancel while a failover request is outstanding
+     - The request ends. ``fov_req_valid`` falls, the crossbar is disarmed,
+       ``MAP_STATUS`` bit 21 clears and ``IRQ_STATUS`` bit 9 is set. A cancel
+       with no request outstanding changes nothing.
+   * - A ``COMMAND`` forced failover while a request is outstanding
+     - The force is ignored and no event is raised. The outstanding request is
+       not changed.
+   * - A forced failover of an unmapped lane
+     - The force is ignored and no event is raised. The same holds for a lane
+       number above 4 and for a spare that is not alive or not in the group.
+   * - The commit marker arrives before the acknowledge
+     - The commit takes place on the marker row. ``fec_epoch`` and
+       ``MAP_STATUS`` show the new epoch and map from that row, and
+       ``IRQ_STATUS`` bit 4 is set. ``fov_req_valid`` and ``MAP_STATUS`` bit 21
+       stay high until the acknowledge arrives, which ends the request, and
+       ``MAP_STATUS`` bit 22 then reads 1. If ``FOV_TIMEOUT`` expires first,
+       the request ends and ``IRQ_STATUS`` bit 5 is set.
+   * - The acknowledge arrives before the commit marker
+     - ``MAP_STATUS`` bit 22 reads 1 while bit 21 stays high. The commit ends
+       the request.
+   * - An acknowledge with no request outstanding
+     - The acknowledge is ignored and ``IRQ_STATUS`` bit 10 is set. This
+       includes an acknowledge that arrives after a cancel, or after a request
+       that ended at a timeout following its commit.
+   * - A realign command while a realign is in progress
+     - The realign restarts. All lanes return to out and drain again. The
+       restart is counted in ``EVENT_COUNTS`` and sets ``IRQ_STATUS`` bit 0.
+   * - An APB access while the core is in reset
+     - The access ends at once with ``apb_pslverr`` = 1 and read data 0, and
+       has no effect. An access while a lane is in reset completes normally,
+       because the registers are in the core.
+   * - An APB access in flight when ``core_rst_n`` falls
+     - The access ends with ``apb_pslverr`` = 1 and read data 0. A write may
+       or may not have been performed in the core before the reset, and the
+       order is free. The core reset then returns all registers to their reset
+       values.
+   * - An APB access in flight when ``apb_rst_n`` falls
+     - A write may or may not have been performed in the core, and the order
+       is free. If it was performed, it stays in effect, because an apb reset
+       changes no register. The core does not take the access a second time
+       after the release.

@@ -11,9 +11,8 @@ Beside the datapath we keep a 96-sample health history per lane, fit error and
 power trends, and ask the far end to move a failing wavelength to the spare.
 
 The block is one flat level, ``spree_lhm``, in ASAP7 at 1.0625 GHz, with 12 SRAM
-macros. The ports and registers are specified in the interface document
-(``doc/interface.rst``). This note gives the behaviour, the clocking, the
-floorplan and the derived sizes.
+macros. The ports and registers are specified in the interface note. This note
+gives the behaviour, the clocking, the floorplan and the derived sizes.
 
 Clocks and domains
 ------------------
@@ -83,7 +82,7 @@ one marker word followed by 255 data words. The marker word is:
 
 A word matches the marker when at least 6 of the 8 bytes of bits 127:64 equal
 the pattern's bytes. One or two bit errors in a marker therefore never hide it,
-and random data matches with a probability below 2^-45 per word.
+and random data matches with a probability of about 2^-43 per word.
 
 Bit slip and lock
 ~~~~~~~~~~~~~~~~~
@@ -389,8 +388,9 @@ The controller runs on ``core_clk`` and drives the ``fov_`` request.
   outstanding, it takes the lowest-numbered flagged lane of the current map. It
   moves it only to a spare that is alive, in the group and not flagged, and
   only while the map is known.
-- A forced failover (command register) names the lane. It needs a mapped lane
-  and a spare that is alive and in the group, and ignores the flags.
+- A forced failover (command register) names the lane. It needs a known map, a
+  mapped lane, no outstanding request and a spare that is alive and in the
+  group, and ignores the flags. A force that cannot be carried out is ignored.
 - The request carries the new epoch ``E + 1`` (4 bits, wrapping) and the new map,
   in which the spare takes the vacated lane's logical field. The crossbar is
   armed with the same epoch and map in the same cycle, so a marker that overtakes
@@ -409,8 +409,9 @@ The controller runs on ``core_clk`` and drives the ``fov_`` request.
 - An acknowledge while no request is outstanding is ignored and reported.
 - After the commit the vacated lane is the spare.
 
-Only one request is outstanding at a time, so two lanes flagged at once move one
-after the other, and a lane never moves onto a flagged spare.
+Only one request is outstanding at a time, and a lane never moves onto a flagged
+spare. Two lanes flagged at once therefore move one after the other, the second
+only once the lane vacated by the first (now the spare) is no longer flagged.
 
 Register access and configuration
 ---------------------------------
@@ -488,7 +489,7 @@ Partners see the flag low for longer than that, which covers their three edges.
    * - ``core_rst_n``
      - 36 core cycles, 34 ns (specified as 40 ns)
    * - ``rx_rst_n_N``
-     - 8 lane cycles, 9.7 ns (specified as 10 ns)
+     - 8 lane cycles, 9.64 ns (specified as 10 ns)
    * - ``apb_rst_n``
      - 8 apb cycles, 40 ns
 
@@ -501,7 +502,8 @@ What a reset of one domain does
   ``telem_tready`` and empties the telemetry FIFO. After the reset every lane
   realigns, the crossbar resyncs its map from ``fov_``, the ring restarts empty,
   and the configuration returns to its reset values. ``fec_valid`` and
-  ``fov_req_valid`` are 0 while the core is in reset.
+  ``fov_req_valid`` are 0 while the functional reset is applied. A telemetry
+  packet cut by the reset is dropped as a framing error.
 - ``rx_rst_n_N``: ``lane_up_N`` falls. For the core this is a lock loss of lane
   N: a mapped lane stops the output and every lane realigns, an unmapped lane
   leaves the group. Words of lane N are dropped until it has locked and joined

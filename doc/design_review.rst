@@ -1,0 +1,232 @@
+Spree-LHM design review
+=======================
+
+The plan of Spree-LHM was reviewed before design work began. We worked concrete
+cases through it: ordinary operation, the limits of each unit, errors, mode
+changes such as resets and failover, and the timing, area and throughput
+budgets. Each failing case was fixed in the plan, and no requirement was relaxed
+to make a case pass. The specification holds the rules that resulted.
+
+The last column of each table names the bench run (``test=NAME``) or the flow
+run that covers the case.
+
+First round
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 8 36 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Lane 3 overflows with its write pointer at 45 and the read pointer at
+       109, and is realigned. The plan restarted the write side at address 0,
+       so five bits of the Gray pointer changed at once and the core could
+       sample a wrong value and read stale rows. The overflow flag and the
+       realign command crossed the clock boundary with no synchronizer.
+     - high
+     - Pointers move one step at a time and are not set back. Realign became a
+       stop request and acknowledge for each lane. The lane stops, read control
+       drains it, and the lane writes again from its current address at its
+       next marker. Overflow and lock cross through synchronizers.
+     - ``test=skew``, in which skew beyond 40 ns overflows a lane and the block
+       realigns with no stale or repeated row.
+   * - 2
+     - The core or the apb domain is reset alone. The configuration toggles
+       were left unequal, so a write made during the reset ended with OKAY and
+       was lost, or an old transfer was repeated after the release. The
+       telemetry read pointer jumped while ``telem_tready`` stayed high.
+     - high
+     - Each domain sends an up flag to all of its partners. While a partner is
+       down, a side clears its handshake and FIFO state and refuses transfers.
+       The flag falls with the raw reset, and the pointers are reset later
+       (see case 15).
+     - ``test=reset_core``, ``test=reset_apb``, ``test=reset_all``
+   * - 3
+     - The core is reset after a failover to lane 4 at epoch 1, or powers up
+       while the far end is already running. The crossbar restarted with the
+       identity map at epoch 0, treated epoch 1 on the next marker as
+       unexpected and kept its map, and from then on read logical lane 2 from
+       the vacated lane. An epoch by itself does not identify a map.
+     - high
+     - The ``fov_far_epoch`` and ``fov_far_map`` inputs carry the epoch and map
+       that the far end sends. After a core reset or an unexpected epoch the
+       crossbar loads that pair at the next marker row that carries the epoch,
+       counts a resync and raises ``irq``.
+     - ``test=farend``, with a core reset after a failover.
+   * - 4
+     - The commit marker with epoch E+1 was matched on the mapped lanes, which
+       include the lane being vacated. At a bit error ratio near 1e-4 a bit
+       error lands in that lane's marker in about 1.3% of marker periods. The
+       commit then slips by one marker period and a period of one logical lane
+       is lost.
+     - high
+     - The commit row and epoch are decided by a majority of the lanes of the
+       pending map. The vacated lane is not one of them.
+     - ``test=restripe``, with a bit error in the commit marker of the vacated
+       lane.
+   * - 5
+     - An unmapped lane goes dark but stays locked with an empty buffer. A read
+       needed all group lanes to be not empty, so reads stopped, the earliest
+       mapped lane overflowed 26 words later, and all four wavelengths
+       realigned.
+     - high
+     - An unmapped lane leaves the group at once, with no realign, when it is
+       empty while a mapped lane holds more than 48 words, or when it loses
+       lock.
+     - ``test=spare``, in which the spare stops delivering in mid-traffic and
+       the output keeps its rate of 25 words in 32 cycles.
+   * - 6
+     - A lane outside the group locks again and restarts at address 0 while
+       read control points at 29. No rule let it rejoin, and a later failover
+       onto it read a logical lane from a buffer that was not aligned.
+     - high
+     - A join procedure was added. The lane is drained, writes from its next
+       marker and is read from the next counted marker row of the group, and
+       the read waits for a marker that arrives late. Failover moves a lane
+       only to a spare that is locked, in the group and not flagged.
+     - ``test=spare``, in which the spare rejoins during traffic and a failover
+       then moves a lane onto it.
+   * - 7
+     - Lanes 1 and 2 are flagged at once. Lane 1 moved to spare lane 4, then
+       lane 2 moved onto lane 1, which was still failing, and the pair swapped
+       at each scoring pass. A far end that did not acknowledge held the
+       controller indefinitely.
+     - medium
+     - No move goes to a flagged or unlocked spare, and one move is made at a
+       time. An acknowledge timeout is reported and raises ``irq``, and the
+       request then stays armed (case 11). The crossbar is armed when the
+       request is sent, so a marker that arrives ahead of the acknowledge still
+       commits.
+     - ``test=restripe`` (two lanes flagged, marker before acknowledge) and
+       ``test=farend`` (no acknowledge)
+   * - 8
+     - The west column (45 x 108 um) was to hold the correlator and the scoring
+       engines. These need about 5,000 um2 of cells when ``NUM_ENGINES`` fills
+       the block, far more than the column holds at 60% utilization.
+     - high
+     - The correlator, the engines, the failover controller and the ring RAMs
+       move to the centre band north of the lanes. The west column keeps the
+       register block and the telemetry FIFO. Regions are sized from the area
+       of their units at first synthesis.
+     - The first placement run, with the utilization of each region read from
+       the placed database.
+   * - 9
+     - The lane channel (9.3 um high, 148 um2 of rows) was to hold 142
+       registers and about 780 hold buffers, which fill 78% of it before scan
+       and clock tree buffers are added. The read-data pins of the RAMs sat at
+       their south end, so 128 nets per tile climbed 25 um past the write pins.
+     - medium
+     - The write-data registers move south with the front end, and the channel
+       keeps only the read-address registers and the hold buffers. The RAM pair
+       is flipped in y so that the read data faces north.
+     - The placement run, with the channel density and the global-route
+       overflow of each tile.
+   * - 10
+     - The rescore bound of 300 cycles is counted from the tick, but the plan
+       counted from the last record write and spent 288 cycles on reads, which
+       left no margin.
+     - medium
+     - The samples of a lane are split into chunks that are shared among the
+       engines, and the partial sums are added. A pass takes 240 reads and
+       ends about 265 cycles after ``telem_tlast`` (the specification, section
+       Engines and rescore time).
+     - ``test=scoring``, which measures the rescore time from ``telem_tlast``
+       and asserts that it is 300 cycles or less.
+
+Second round
+------------
+
+The second round was made by reading the revised plan. The fixes are the rules
+now in the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 8 36 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 11
+     - A far-end commit that arrives after an acknowledge timeout loads the
+       wrong map for good. The current epoch is 3, and a request goes out with
+       epoch 4 and map A, which moves lane 1 to the spare. The far end accepts
+       it, but the acknowledge is late, and the timeout withdrew the request
+       and cleared the pending map. Lane 2 is flagged next, and the new request
+       carries epoch 4 with map B. The markers of the first request then arrive
+       with epoch 4 and match the pending epoch, so the crossbar commits B while
+       the far end sends A. No resync follows, because the epoch is the
+       expected one.
+     - high
+     - After a timeout the request stays armed and asserted, with the same
+       epoch and map, until a commit, a resync or a cancel from software. If
+       the far end later commits a cancelled map, the crossbar sees an unknown
+       epoch and resyncs (the specification, section Failover controller).
+     - ``test=farend``, with a late commit after a timeout and a cancel
+       followed by a late commit.
+   * - 12
+     - A joining spare can be aligned to the wrong marker and then carry
+       traffic. A join released just before a marker reaches the joining lane
+       could arm the lane one marker late or one marker early. The plan also
+       had no rule for an unmapped lane that overflows.
+     - high
+     - A joining lane is released only while the row count of the group lies
+       in the safe window, 64 to 160 of 256. Joining lanes are checked for a
+       marker on their join row. An unmapped lane that overflows, fails a
+       marker check or gives up leaves the group and joins again.
+     - ``test=spare``, with a release near the edge of the window.
+   * - 13
+     - Scoring on slopes alone passes a lane that is constantly bad. A dark
+       mapped lane writes an error delta of 65535 at each tick, so all of its
+       slopes are 0.
+     - high
+     - A lane is also flagged when it is not alive, or when the sum of its
+       error deltas over the window exceeds ``ERR_SUM_LIMIT``.
+     - ``test=scoring``, in the dark case of the reference vectors.
+   * - 14
+     - A mapped lane stops delivering words, because ``rx_valid_N`` is held low
+       or its clock stops. Lock did not drop, so the failover meant to replace
+       the lane was blocked. The other lanes overflowed and realigned around
+       it, and the output stayed stopped.
+     - high
+     - A lane is alive only while its heartbeat changes within 128 core cycles.
+       The heartbeat is a level that toggles once in 16 received words. A lane
+       that is not alive is treated as unlocked, is not waited for in a
+       realign, and writes a saturated error delta, so the failover can move it
+       to the spare.
+     - ``test=spare``, in which a mapped lane stops delivering and the output
+       resumes on the spare.
+   * - 15
+     - The domain-up flags did not fall before the pointers and toggles that
+       they protect were reset, because the reset asserts asynchronously
+       through the synchronizer. A partner could take cleared held data for a
+       new transfer, and ``telem_tready`` stayed high while the core was in
+       reset.
+     - high
+     - The up flag falls at once with the pin. The functional reset of the
+       domain follows D cycles of the domain clock later (32 core, 4 lane,
+       4 apb), so the partners see the flag fall first. The minimum reset
+       lengths include this delay.
+     - ``test=reset_all``, ``test=reset_core``
+
+Lesser points
+-------------
+
+These points were corrected in the plan without a table entry:
+
+- A lane without lock writes a saturated error delta at the tick.
+- The pass-through latency of two core cycles holds in functional mode. In scan
+  shift its registers are on the scan chains.
+- The budgets were recomputed: 749 ps per core stage, 339 ps for ``pass_in``
+  and the ``fov_`` inputs, and 23 words of deskew margin.
+- The routed instance count will exceed the synthesized count by the hold
+  buffers on about 1,100 RAM inputs.
+- With the lanes at -100 ppm the output carries 781.17 words per 1000 core
+  cycles against the goal of 781. The workload run therefore measures at the
+  nominal lane rate with exact clock periods.
