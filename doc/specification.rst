@@ -114,10 +114,10 @@ data word of one marker period, from the word after a marker up to the word
 before the next marker. The next marker carries it in bits 55:48. When locked,
 the lane compares its own parity with that field and adds the number of
 differing bits (0..8) to a pending count. A period is compared only when the
-lane was already locked at the marker that opened it, so the marker that makes
-the lane locked opens the first compared period, and the marker after it is the
-first one compared. A marker that is missed while locked still closes its period
-and its BIP field is compared.
+lane was already locked before the marker that opened it. The marker that makes
+the lane locked therefore opens no compared period, the next marker opens the
+first one, and the marker after that is the first one compared. A marker that is
+missed while locked still closes its period and its BIP field is compared.
 
 The 16-bit error counter takes one count from the pending count each cycle, so
 its Gray copy changes by one bit per ``rx_clk_N`` cycle. It wraps. It is reset

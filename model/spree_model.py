@@ -157,7 +157,6 @@ class LaneReceiver:
                 return False
             self.state = LOCKED
             self.misses = 0
-            self.compare_armed = True
         else:
             self.misses = 0 if matched else self.misses + 1
             if self.misses == 4:
