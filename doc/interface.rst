@@ -72,7 +72,8 @@ domain unless the table says otherwise, and every output comes from a register.
      - out
      - 4
      - core_clk
-     - proposed epoch, the current epoch + 1 when the request is raised
+     - proposed epoch, one more than the last proposed epoch, skipping the
+       current epoch
    * - ``fov_req_map``
      - out
      - 12
@@ -332,7 +333,7 @@ Interrupt events
    * - 9
      - failover request withdrawn (cancel or resync)
    * - 10
-     - acknowledge with no request outstanding
+     - acknowledge with no request outstanding, or a second one for a request
 
 Requests that meet
 ------------------

@@ -294,7 +294,16 @@ On each marker row:
   three lanes of the far end's map from ``fov_far_map`` show the epoch
   ``fov_far_epoch``, and takes that epoch and map from that row on. A resync is
   counted, raises the resync interrupt and withdraws any pending request.
-- A marker row that decides none of these changes nothing.
+- A marker row that decides none of these keeps the tables but holds the
+  output invalid from that row on, until a marker row commits, keeps or
+  completes a resync. Such a row only occurs while the far end's epoch is in
+  doubt (for example a commit marker with an epoch error on a kept lane while
+  the incoming spare is out of the group), and the old map may then be wrong.
+
+Arm, disarm and resync can meet the decision of a marker row in one cycle. A
+resync clears the pending map even when it is armed in the same cycle. A disarm
+in the cycle of a commit does not undo the commit, because the far end has
+already moved.
 
 Output
 ~~~~~~
@@ -391,10 +400,16 @@ The controller runs on ``core_clk`` and drives the ``fov_`` request.
 - A forced failover (command register) names the lane. It needs a known map, a
   mapped lane, no outstanding request and a spare that is alive and in the
   group, and ignores the flags. A force that cannot be carried out is ignored.
-- The request carries the new epoch ``E + 1`` (4 bits, wrapping) and the new map,
-  in which the spare takes the vacated lane's logical field. The crossbar is
-  armed with the same epoch and map in the same cycle, so a marker that overtakes
-  the acknowledge still commits.
+- The request carries a new epoch and the new map, in which the spare takes the
+  vacated lane's logical field. The new epoch is one more than the last
+  requested epoch (4 bits, wrapping), skipping the current epoch. The last
+  requested epoch is kept in a register that a core reset does not clear, so an
+  epoch that was withdrawn while the far end may still commit it is never used
+  again with another map. A late commit of a withdrawn request then shows an
+  unknown epoch, and the crossbar resyncs. The far end accepts any epoch other
+  than its current one.
+- The crossbar is armed with the same epoch and map in the same cycle, so a
+  marker that overtakes the acknowledge still commits.
 - ``fov_req_valid`` stays high, with epoch and map unchanged, until both the
   commit and the acknowledge have been seen, in either order.
 - The timeout ``FOV_TIMEOUT`` counts core cycles from the request. If it expires
@@ -406,7 +421,11 @@ The controller runs on ``core_clk`` and drives the ``fov_`` request.
 - A cancel withdraws the request and disarms the crossbar. If the far end commits
   the cancelled map later, the crossbar sees an unknown epoch and resyncs from
   ``fov_far_``.
-- An acknowledge while no request is outstanding is ignored and reported.
+- An acknowledge while no request is outstanding, or a second acknowledge for
+  one request, is ignored and reported.
+- A commit that the controller sees with no request outstanding (decided in the
+  cycle of a cancel) counts as a committed failover, and the cancel's withdrawal
+  is reported as well.
 - After the commit the vacated lane is the spare.
 
 Only one request is outstanding at a time, and a lane never moves onto a flagged

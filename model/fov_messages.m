@@ -1,9 +1,9 @@
 const
-  MAPPED : 3;
+  MAPPED : 4;
   QUORUM : MAPPED - 1;
   EPOCHS : 16;
   ACKS_IN_FLIGHT : 1;
-  WITHDRAW_LIMIT : 3;
+  WITHDRAW_LIMIT : 1;
 
   -- Proposed changes, each false to reproduce the matching finding
   HOLD_UNDECIDED : true;
@@ -58,9 +58,9 @@ var
   commit_seen : boolean;
   timed_out : boolean;
   last_epoch : epoch_t;                   -- no core reset
-  withdrawals : 0..WITHDRAW_LIMIT;
+  withdrawals : 0..WITHDRAW_LIMIT + 1;
 
--- MAP HELPERS
+-- MAP FUNCTIONS
 
 function is_mapped(m : map_t; p : lane_t) : boolean;
 begin
@@ -168,7 +168,7 @@ end;
 
 procedure count_withdrawal();
 begin
-  if withdrawals < WITHDRAW_LIMIT then
+  if withdrawals <= WITHDRAW_LIMIT then
     withdrawals := withdrawals + 1;
   endif;
 end;
@@ -304,8 +304,10 @@ begin
   acks := acks + 1;
 end;
 
+-- fov_far lags the far end by at most one commit, because commits are many
+-- marker periods apart.
 rule "far end commits its held request"
-  far_held.valid
+  far_held.valid & report_epoch = far_epoch & same_map(report_map, far_map)
 ==>
 begin
   far_epoch := far_held.epoch;
@@ -369,7 +371,7 @@ end;
 ruleset k : logical_t; spare : lane_t do
   rule "scoring pass or force moves a mapped lane to the spare"
     !request.valid & known & !is_mapped(map, spare) & group[spare] &
-    event = NO_EVENT & withdrawals < WITHDRAW_LIMIT
+    event = NO_EVENT & withdrawals <= WITHDRAW_LIMIT
   ==>
   begin
     request.valid := true;

@@ -337,6 +337,7 @@ class Crossbar:
         self.lanes = tuple(lanes)
         self.pending = None
         self.resyncs = 0
+        self.hold = False
 
     def arm(self, epoch, lanes):
         self.pending = (epoch & 0xF, tuple(lanes))
@@ -359,10 +360,12 @@ class Crossbar:
                 if self.showing(pending_lanes, epochs, group, pending_epoch) >= 3:
                     self.epoch, self.lanes = self.pending
                     self.pending = None
+                    self.hold = False
                     return [COMMIT]
 
             # Keep
             if self.showing(self.lanes, epochs, group, self.epoch) >= 3:
+                self.hold = False
                 return [KEEP]
 
             # Unknown epoch
@@ -371,6 +374,9 @@ class Crossbar:
                           if group >> lane & 1 and epochs[lane] is not None
                           and epochs[lane] not in (self.epoch, pending_epoch))
             if foreign < 3:
+                # An undecided row leaves the far end's epoch in doubt, so the
+                # output stays invalid until a marker row decides again.
+                self.hold = True
                 return [NONE]
             self.known = False
             self.pending = None
@@ -383,12 +389,13 @@ class Crossbar:
             self.known = True
             self.epoch = far_epoch & 0xF
             self.lanes = tuple(far_lanes)
+            self.hold = False
             events.append(ACQUIRE)
         return events or [NONE]
 
     def row(self, group):
         """Output of a row under the map now in force."""
-        valid = self.known and all(group >> lane & 1 for lane in self.lanes)
+        valid = self.known and not self.hold and all(group >> lane & 1 for lane in self.lanes)
         return valid, self.epoch, self.lanes
 
 
@@ -445,8 +452,9 @@ TIMED_OUT, COMMITTED, NO_ACK, WITHDRAWN, STRAY_ACK = \
 class Failover:
     """Request side of the failover, stepped by core cycle numbers."""
 
-    def __init__(self, crossbar, timeout=RESET_TIMEOUT, enabled=True):
+    def __init__(self, crossbar, timeout=RESET_TIMEOUT, enabled=True, last_requested=0):
         self.crossbar = crossbar
+        self.last_requested = last_requested
         self.timeout = timeout
         self.enabled = enabled
         self.request = None
@@ -463,7 +471,13 @@ class Failover:
 
     def _send(self, now, vacated):
         lanes = failover_map(self.crossbar.lanes, vacated)
-        self.request = ((self.crossbar.epoch + 1) & 0xF, lanes)
+        # A withdrawn epoch may still be committed by the far end, so it is
+        # never reused; the current epoch is skipped as well.
+        epoch = (self.last_requested + 1) & 0xF
+        if epoch == self.crossbar.epoch:
+            epoch = (epoch + 1) & 0xF
+        self.last_requested = epoch
+        self.request = (epoch, lanes)
         self.crossbar.arm(*self.request)
         self.start = now
         self.ack_seen = self.commit_seen = self.timed_out = False
@@ -504,7 +518,7 @@ class Failover:
 
     def acknowledge(self, now):
         self.advance(now)
-        if not self.outstanding:
+        if not self.outstanding or self.ack_seen:
             self.events.append(STRAY_ACK)
             return
         self.ack_seen = True

@@ -126,7 +126,7 @@ class Link:
 
     def __init__(self, epoch=2, lanes=model.IDENTITY_MAP, timeout=1000):
         self.crossbar = model.Crossbar(known=True, epoch=epoch, lanes=lanes)
-        self.failover = model.Failover(self.crossbar, timeout=timeout)
+        self.failover = model.Failover(self.crossbar, timeout=timeout, last_requested=epoch)
         self.marker = 0
         self.far = (epoch, tuple(lanes))
 
@@ -195,7 +195,8 @@ def test_commit_counts_three_lanes_of_new_map():
     request = link.failover.pass_end(link.now, 1 << 2, ALL_LANES, ALL_LANES)
     link.far_end_moves(*request)
     assert link.send((3, None, 3, 3, 3), group=0b01111) == [model.NONE]
-    assert link.crossbar.row(0b01111) == (True, 2, model.IDENTITY_MAP)
+    # An undecided marker row holds the output invalid
+    assert link.crossbar.row(0b01111) == (False, 2, model.IDENTITY_MAP)
 
     assert link.send(group=0b01111) == [model.COMMIT]
     assert link.crossbar.row(0b01111) == (False, 3, (0, 1, 4, 3))
