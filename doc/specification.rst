@@ -522,7 +522,11 @@ What a reset of one domain does
   realigns, the crossbar resyncs its map from ``fov_``, the ring restarts empty,
   and the configuration returns to its reset values. ``fec_valid`` and
   ``fov_req_valid`` are 0 while the functional reset is applied. A telemetry
-  packet cut by the reset is dropped as a framing error.
+  packet cut by the reset is dropped as a framing error. The apb side keeps its
+  request toggle, and the core takes the toggle's value as its own copy and as
+  its acknowledge while its functional reset is applied. A clear on the apb side
+  would look like a new request to a core that is still running in its delay
+  window, and would repeat the last access (a forced failover, for example).
 - ``rx_rst_n_N``: ``lane_up_N`` falls. For the core this is a lock loss of lane
   N: a mapped lane stops the output and every lane realigns, an unmapped lane
   leaves the group. Words of lane N are dropped until it has locked and joined
