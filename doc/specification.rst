@@ -534,7 +534,9 @@ What a reset of one domain does
 - ``apb_rst_n``: ``apb_up`` falls. The core clears its copy of the request
   toggle and ignores it while the flag is low, so no access is taken twice or
   taken from cleared data. The core keeps its configuration. The FIFO's write
-  pointer returns to 0 and the core's read side empties itself to match.
+  pointer returns to 0 and the core's read side empties itself to match. The
+  core drops a packet cut by the apb reset without a framing error, and the
+  next beat starts a packet.
   ``telem_tready`` is 0 and ``irq`` is 0 while the apb domain is in reset.
 
 Crossings
