@@ -1,0 +1,63 @@
+export PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+
+export DESIGN_NAME     = spree_lhm
+export DESIGN_NICKNAME = spree_lhm
+export PLATFORM        = asap7
+
+# DESIGN
+# The SRAM simulation models under rtl/macros stay out: synthesis sees the macros as Liberty black boxes.
+export VERILOG_FILES = $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.v))
+export SDC_FILE      = $(PROJECT_ROOT)/constraints/func.sdc
+export FLOW_SCRIPTS  = $(PROJECT_ROOT)/flow
+
+MACRO_VIEWS = fakeregfile_64x64 fakeram_256x64
+export ADDITIONAL_LEFS = $(foreach macro,$(MACRO_VIEWS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(MACRO_VIEWS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+# CORNERS
+export CORNER          = WC
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# SYNTHESIS
+# LVT first gives the flops and clock buffers; RVT stays for the port drivers and the clock gate.
+export ASAP7_USE_VT            = LVT RVT SLVT
+export ABC_CLOCK_PERIOD_IN_PS  = 941
+export ABC_AREA                = 1
+export ADDER_MAP_FILE          =
+export SYNTH_ARGS              = -noabc
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+
+# FLOORPLAN
+export CORE_UTILIZATION  = 50
+export CORE_ASPECT_RATIO = 0.5
+export CORE_MARGIN       = 2
+export FOOTPRINT_TCL       = $(FLOW_SCRIPTS)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_SCRIPTS)/regions.tcl
+export MACRO_PLACE_HALO    = 2 2
+export MACRO_ROWS_HALO_X   = 2
+export MACRO_ROWS_HALO_Y   = 2
+export PDN_TCL             = $(FLOW_SCRIPTS)/pdn.tcl
+
+# PLACEMENT
+export PLACE_DENSITY            = 0.62
+export DONT_BUFFER_PORTS        = 0
+export HOLD_SLACK_MARGIN        = 10
+export SETUP_SLACK_MARGIN       = 0
+export TNS_END_PERCENT          = 100
+export POST_RESIZE_TCL          = $(FLOW_SCRIPTS)/place_repair.tcl
+
+# The detailed placement improver moves cells out of their fences, so it stays off.
+export ENABLE_DPO               = 0
+
+# CLOCK TREE
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_SCRIPTS)/post_cts.tcl
+export FLOW_SDC               = $(SDC_FILE)
+
+# ROUTING
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

@@ -1,0 +1,97 @@
+FLOW_HOME    ?= /opt/orfs/flow
+FLOW_BUILD   := $(abspath build/flow)
+FLOW_THREADS ?= 8
+FLOW_CONFIG  := $(abspath flow/config.mk)
+FLOW_RESULTS := $(FLOW_BUILD)/results/asap7/spree_lhm/base
+FLOW_STAMPS  := $(FLOW_BUILD)/stamps
+FLOW_CHECKS  := $(FLOW_BUILD)/checks
+
+# The platform sets DONT_USE_CELLS with '=', so it only holds from the command line.
+# DFFHQx4 has no scan twin; SDF and ICG cells come in by the scan swap and the RTL only.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS = env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_BUILD) NUM_CORES=$(FLOW_THREADS) \
+	DONT_USE_CELLS='$(FLOW_DONT_USE)'
+
+FLOW_OPENROAD = openroad -no_init -threads $(FLOW_THREADS) -exit
+
+# STAGE INPUTS
+FLOW_SYNTH_INPUTS     = $(FLOW_STAMPS)/settings.txt $(sort $(wildcard rtl/*.v)) constraints/func.sdc flow/config.mk \
+	flow/scan_swap.tcl
+FLOW_FLOORPLAN_INPUTS = $(FLOW_STAMPS)/synth.hash flow/plan.tcl flow/pins.tcl flow/macros.tcl flow/regions.tcl \
+	flow/pdn.tcl
+FLOW_PLACE_INPUTS     = $(FLOW_STAMPS)/floorplan.hash flow/place_repair.tcl
+FLOW_CTS_INPUTS       = $(FLOW_STAMPS)/place.hash flow/post_cts.tcl
+
+# The settings that flow.mk passes on the command line count as synthesis inputs too.
+$(FLOW_STAMPS)/settings.txt: FLOW_FORCE
+	@mkdir -p $(FLOW_STAMPS)
+	@echo "$(FLOW_DONT_USE)" | cmp -s - $@ || echo "$(FLOW_DONT_USE)" > $@
+
+# Scan flops go in right after synthesis, in a session without constraints, so that the constraints of every
+# later stage bind to them by name and the core is sized with them.
+FLOW_SCAN_SWAP = && cp $(FLOW_RESULTS)/1_synth.odb $(FLOW_RESULTS)/1_synth_plain.odb && \
+	env SCAN_ODB=$(FLOW_RESULTS)/1_synth.odb $(FLOW_OPENROAD) -log $(FLOW_BUILD)/logs/scan_swap.log flow/scan_swap.tcl
+
+# Each stage reruns only when the hash of its inputs' content differs from its stamp, so dates never matter.
+# A stage's stamp is an input of the next one.
+define flow_stage
+$(FLOW_STAMPS)/$(1).hash: $(2) FLOW_FORCE
+	@mkdir -p $(FLOW_STAMPS)
+	@hash=$$$$(cat $(2) | sha256sum | cut -c1-16); \
+	if [ -f $$@ ] && [ "$$$$(cat $$@)" = "$$$$hash" ] && [ -f $(3) ]; then \
+	  echo "flow $(1): inputs unchanged ($$$$hash)"; \
+	else \
+	  rm -f $$@; start=$$$$(date +%s); \
+	  $$(ORFS) $(4) $(5) && echo $$$$hash > $$@ && \
+	  echo "flow $(1): $$$$(( $$$$(date +%s) - start )) s" | tee -a $(FLOW_BUILD)/times.txt; \
+	fi
+endef
+
+$(eval $(call flow_stage,synth,$(FLOW_SYNTH_INPUTS),$(FLOW_RESULTS)/1_synth.odb,do-yosys-canonicalize do-yosys do-1_synth,$(FLOW_SCAN_SWAP)))
+$(eval $(call flow_stage,floorplan,$(FLOW_FLOORPLAN_INPUTS),$(FLOW_RESULTS)/2_floorplan.odb,do-floorplan))
+$(eval $(call flow_stage,place,$(FLOW_PLACE_INPUTS),$(FLOW_RESULTS)/3_place.odb,do-place))
+$(eval $(call flow_stage,cts,$(FLOW_CTS_INPUTS),$(FLOW_RESULTS)/4_cts.odb,do-cts))
+
+.PHONY: FLOW_FORCE flow-synth flow-floorplan flow-place flow-cts flow-units flow-check check-floorplan \
+	check-floorplan-damaged ci-flow
+FLOW_FORCE:
+
+flow-synth: $(FLOW_STAMPS)/synth.hash
+flow-floorplan: $(FLOW_STAMPS)/floorplan.hash
+flow-place: $(FLOW_STAMPS)/place.hash
+flow-cts: $(FLOW_STAMPS)/cts.hash
+
+# CELLS PER UNIT
+flow-units: flow-synth
+	@mkdir -p $(FLOW_CHECKS)
+	env UNITS_ODB=$(FLOW_RESULTS)/1_synth_plain.odb $(FLOW_OPENROAD) flow/units.tcl | tee $(FLOW_CHECKS)/units.txt
+
+# CHECKS
+FLOW_PLACED = $(FLOW_RESULTS)/3_place.odb
+FLOW_CHECK_ENV = env PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 PLATFORM_LIBS=$(FLOW_HOME)/platforms/asap7/lib/NLDM \
+	CHECK_ODB=$(FLOW_PLACED)
+FLOORPLAN_CHECK_ENV = env CHECK_ODB=$(FLOW_PLACED) CHECK_FLOORPLAN_ODB=$(FLOW_RESULTS)/2_floorplan.odb \
+	CHECK_CONFIG=flow/config.mk
+
+flow-check: flow-place
+	@mkdir -p $(FLOW_CHECKS)
+	$(FLOW_CHECK_ENV) CHECK_SDC=constraints/func.sdc CHECK_MODE=func \
+	  $(FLOW_OPENROAD) -log $(FLOW_CHECKS)/func.log flow/checks.tcl > /dev/null
+	$(FLOW_CHECK_ENV) CHECK_SDC=constraints/shift.sdc CHECK_MODE=shift \
+	  $(FLOW_OPENROAD) -log $(FLOW_CHECKS)/shift.log flow/checks.tcl > /dev/null
+	python3 flow/log_check.py $(FLOW_CHECKS)/func.log $(FLOW_CHECKS)/shift.log
+
+check-floorplan: flow-place
+	$(FLOORPLAN_CHECK_ENV) openroad -no_init -exit scripts/check_floorplan.tcl
+
+# A copy with one lane RAM turned and one FEC pin moved to the south edge must fail the floorplan check.
+check-floorplan-damaged: flow-place
+	@mkdir -p $(FLOW_BUILD)/damaged
+	env CHECK_ODB=$(FLOW_PLACED) DAMAGED_ODB=$(FLOW_BUILD)/damaged/3_place.odb openroad -no_init -exit flow/damage.tcl
+	! env CHECK_ODB=$(FLOW_BUILD)/damaged/3_place.odb CHECK_FLOORPLAN_ODB=$(FLOW_RESULTS)/2_floorplan.odb \
+	  CHECK_CONFIG=flow/config.mk openroad -no_init -exit scripts/check_floorplan.tcl
+
+ci-flow: flow-check check-floorplan check-floorplan-damaged
+	signoff run signoff/spree_lhm.toml --early $(FLOW_PLACED) --out build/signoff_early

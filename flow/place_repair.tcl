@@ -1,0 +1,8 @@
+# SETUP REPAIR
+# The stock placement stage only repairs slew and load; the worst setup paths are repaired here, before
+# legalization, so the detailed placement sees the final cell sizes.
+repair_timing -setup -skip_last_gasp -repair_tns 10 -verbose
+
+# SUPPLY
+# Buffers added since the power grid was built join the supply nets here.
+global_connect
