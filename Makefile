@@ -8,7 +8,7 @@ CELL_MODELS := tb/models/ICGx2_ASAP7_75t_R.v
 BENCH := tb/spree_lhm_tb.sv
 RUNS := $(shell python3 -c 'import json; print(" ".join(a.split("=")[1] for a in json.load(open("design.json"))["bench"]["plusargs"]))')
 
-.PHONY: all check lint bench sim model signoff clean
+.PHONY: all ci check lint bench sim model model-test signoff clean
 
 all: check
 
@@ -28,9 +28,15 @@ sim: $(BUILD)/sim/Vspree_lhm_tb
 bench: $(BUILD)/sim/Vspree_lhm_tb
 	for run in $(RUNS); do $(BUILD)/sim/Vspree_lhm_tb +test=$$run +period_ns=0.941 | tail -1 | sed "s/^/$$run: /"; done
 
+# CONTINUOUS INTEGRATION
+ci: model-test check ci-flow
+
+model-test:
+	python3 model/test_model.py
+
 # SIGN-OFF
 check:
-	signoff run signoff/spree_lhm.toml --only lock,design,bench --out $(BUILD)/signoff/check
+	signoff run signoff/spree_lhm.toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/check
 
 signoff:
 	signoff run signoff/spree_lhm.toml --out $(BUILD)/signoff/full

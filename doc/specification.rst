@@ -612,6 +612,43 @@ Each Gray bus is bounded at 500 ps from source to first stage, with at most
 100 ps spread between bits. Held data is stable for at least two destination
 cycles before its qualifying toggle or pointer is seen.
 
+Size and scoring engines
+------------------------
+
+The first synthesis at the real clocks (slow corner, LVT, RVT and SLVT, two
+engines) gave 70,439 cells and 12,612 um2 of cell and macro area. The lane front
+ends (25,145 cells for five) and the health correlator (25,197 with two engines)
+dominate. Each engine adds about 4,400 cells.
+
+``NUM_ENGINES`` is set to 2. One engine would come nearer the planned 50,000
+instances (about 66,000), but it reads the ring in 480 cycles and misses the
+300-cycle rescore bound from the tick, and every further engine only moves the
+count away from the plan. The planned size is therefore corrected to about
+70,000 cells at synthesis and 76,000 placed instances with taps. No logic was
+added or removed to reach a size.
+
+Floorplan
+---------
+
+The floorplan follows the data flow. It is given with its derived sizes in the
+floorplan note, and summarized here.
+
+- Outline 2:1 with the long edges north and south, sized at 50% utilization of
+  cells and macros after the scan swap: core 232.9 x 116.1 um, die 237.0 x
+  120.5 um.
+- Lane band along the south edge: five tiles in lane order west to east, each
+  with the lane's front end and write side under its pins, the RAM pair above
+  (R180 and MX, pin edges facing a shared channel) and the read-data capture
+  strip above the pair.
+- Centre band: read control between the pairs' read inputs, the crossbar between
+  the capture strips and the ``fec_`` pins, the ring RAMs at the west end with
+  their pins facing east and the health and failover logic beside them.
+- West column: register block and telemetry FIFO by the APB, telemetry and scan
+  pins. East column: the pass-through, stage 1 under ``pass_in`` on the north
+  edge and stage 2 over ``pass_out`` on the south edge, on the same x span.
+- Power from M9 straps fed from above down to M1 rails. Signal routing on M1 to
+  M7.
+
 Throughput
 ----------
 
