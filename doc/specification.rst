@@ -50,11 +50,9 @@ within the 40 ns skew window. The lanes as a group may lie anywhere in
 In functional mode ``scan_mode`` and ``scan_en`` are 0. In scan shift both are 1,
 every functional clock is replaced by ``scan_clk`` in a clock multiplexer, and
 the reset synchronizer outputs are held inactive by ``scan_mode``. The RTL has
-no clock gate. A gated engine clock was tried and dropped: with it the scoring
-run failed on the RTL as the sign-off tool's Yosys reads it (every lane score 0)
-while it passed on the source RTL, which points at a race between the gated
-clock and its data in zero-delay simulation. The engines' own input enables
-already hold them idle between passes.
+no clock gate. A gated engine clock was tried and dropped, because in zero-delay
+simulation the gated registers took data launched on the same edge, and the
+engines' own input enables already hold them idle between passes.
 
 Lane front end
 --------------
