@@ -4,7 +4,7 @@ THREADS ?= 4
 
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 MACRO_MODELS := rtl/macros/fakeregfile_64x64.v rtl/macros/fakeram_256x64.v
-CELL_MODELS :=
+CELL_MODELS := tb/models/ICGx2_ASAP7_75t_R.v
 BENCH := tb/spree_lhm_tb.sv
 RUNS := $(shell python3 -c 'import json; print(" ".join(a.split("=")[1] for a in json.load(open("design.json"))["bench"]["plusargs"]))')
 

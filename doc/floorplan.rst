@@ -207,6 +207,7 @@ We fence every mux next to its pin.
   at the middle of the tile's pins, so the lane tree stays inside the tile and
   its channel.
 - The apb mux and reset synchronizer belong to the west column, by ``apb_clk``.
+- Clock gates exist only in the health engines.
 
 Power grid
 ----------

@@ -48,11 +48,9 @@ within the 40 ns skew window. The lanes as a group may lie anywhere in
 +/-100 ppm of nominal against ``core_clk``.
 
 In functional mode ``scan_mode`` and ``scan_en`` are 0. In scan shift both are 1,
-every functional clock is replaced by ``scan_clk`` in a clock multiplexer, and
-the reset synchronizer outputs are held inactive by ``scan_mode``. The RTL has
-no clock gate. A gated engine clock was tried and dropped, because in zero-delay
-simulation the gated registers took data launched on the same edge, and the
-engines' own input enables already hold them idle between passes.
+every functional clock is replaced by ``scan_clk`` in a clock multiplexer, clock
+gates are forced open by ``scan_en``, and the reset synchronizer outputs are
+held inactive by ``scan_mode``.
 
 Lane front end
 --------------

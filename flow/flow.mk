@@ -7,7 +7,7 @@ FLOW_STAMPS  := $(FLOW_BUILD)/stamps
 FLOW_CHECKS  := $(FLOW_BUILD)/checks
 
 # The platform sets DONT_USE_CELLS with '=', so it only holds from the command line.
-# DFFHQx4 has no scan twin, and SDF cells come in by the scan swap only.
+# DFFHQx4 has no scan twin; SDF and ICG cells come in by the scan swap and the RTL only.
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 ORFS = env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -C $(FLOW_HOME) \
