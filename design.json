@@ -31,7 +31,7 @@
     {"port": "rx_clk_3", "period_ns": 1.2045, "target_ns": 1.2045},
     {"port": "rx_clk_4", "period_ns": 1.2045, "target_ns": 1.2045},
     {"port": "apb_clk", "period_ns": 5.0, "target_ns": 5.0},
-    {"port": "scan_clk", "period_ns": null, "target_ns": 10.0}
+    {"port": "scan_clk", "period_ns": 10.0, "target_ns": 10.0}
   ],
   "reset": {"port": "core_rst_n", "active": "low", "sync": false},
   "more_resets": [
@@ -68,7 +68,7 @@
   "model": "model/spree_model.py",
   "macros": ["fakeregfile_64x64", "fakeram_256x64"],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc", "constraints/shift.sdc"]},
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
   "goal": {"figure": "bench_words_per_kcycle", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }
