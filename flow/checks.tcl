@@ -120,7 +120,8 @@ foreach net {VDD VSS} {
 estimate_parasitics -placement
 report_checks -path_delay max -group_path_count 1 -format end
 report_checks -path_delay max -group_path_count 1 -fields {slew cap fanout} -digits 1
-foreach clock {core_clk rx_clk_0 rx_clk_1 rx_clk_2 rx_clk_3 rx_clk_4 apb_clk} {
+# The crossing bounds (set_max_delay) form the group "path delay".
+foreach clock {core_clk rx_clk_0 rx_clk_1 rx_clk_2 rx_clk_3 rx_clk_4 apb_clk {path delay}} {
   set worst [get_property [find_timing_paths -path_delay max -group_path_count 1 -path_group $clock] slack]
   set total 0.0
   foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
@@ -128,7 +129,7 @@ foreach clock {core_clk rx_clk_0 rx_clk_1 rx_clk_2 rx_clk_3 rx_clk_4 apb_clk} {
     set slack [get_property $path slack]
     set total [expr {$total + $slack}]
   }
-  puts [format "SLACK %s worst %.1f total %.1f" $clock $worst $total]
+  puts [format "SLACK %s worst %.1f total %.1f" [string map {" " _} $clock] $worst $total]
 }
 report_tns
 report_wns

@@ -1,0 +1,30 @@
+Runs
+====
+
+One row per flow run that decided something. Slack is setup at SS with ideal
+clocks until the clock tree is built. Hold, overflow and DRC stay empty until the
+run reaches the clock tree, global routing and detailed routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - placement 1
+     - 0c3ead8
+     - detailed placement
+     - -2.3 (crossing bound); core_clk +81.6
+     - -8.2
+     - not run
+     - not run
+     - not run
+     - 14,180 placed, 51%
+     - placement-1.rst

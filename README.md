@@ -1,0 +1,72 @@
+# Spree-LHM
+
+Spree-LHM is the receive-side lane health and wavelength failover monitor of one
+400G port fiber (four 106.25 Gb/s wavelengths and a spare). It locks five
+128-bit PHY lanes to their alignment markers, checks BIP-8, deskews the lanes
+from their five recovered clocks into one 1.0625 GHz core clock through
+64-word two-clock buffers, and restripes five physical lanes onto four logical
+lanes into a 512-bit word for the FEC decoder. Beside the datapath it keeps a
+96-sample health history per lane, fits error, laser bias and receive power
+trends, and asks the far end to move a failing wavelength to the spare. It is
+one flat block in ASAP7 with 12 SRAM macros and about 76,000 placed instances.
+
+![Placed block, one colour per unit](runs/placed.png)
+
+Lane tiles (light blue) lie along the south edge under their RAM pairs (grey),
+read control (yellow) sits between the pairs, the crossbar (blue) and the
+health correlator (green) fill the centre band, the ring RAMs stand at its west
+end, the register block and telemetry FIFO (violet) in the west column, and the
+pass-through (orange) by the north and south pins of the east column.
+
+## Status
+
+This is the trial netlist: specification, protocol models, reference model,
+full RTL, testbench, constraints and the flow through detailed placement. Clock
+trees, routing, GDS and the sign-off in both modes are not done yet, so the
+design is **not signed off**. The figures below come from commit `FIGURE_COMMIT`
+and the run named with each.
+
+| Target | Goal | Measured | Run |
+|---|---|---|---|
+| Throughput (`bench_words_per_kcycle`) | 781 or more | 781.25 | bench `test=workload` |
+| Rescore time from `telem_tlast` | 300 core cycles or less | 265 ns to `irq` at the pin, 282 core cycles with the interrupt crossing | bench `test=scoring` |
+| Bench runs | 12 pass, under 40 s | 12 pass, 3.9 s | `make check` |
+| Mutants, all modules | 85% | 73.3% (22 of 30), open | `make check` |
+| Mutants, control logic | 70% | met | `make check` |
+| core_clk slack after placement at SS | -47 ps or better | PLACED_CORE | runs/placement-1 |
+| rx_clk_N slack after placement at SS | -60 ps or better | PLACED_RX | runs/placement-1 |
+| apb_clk slack after placement at SS | -250 ps or better | PLACED_APB | runs/placement-1 |
+| Utilization at floorplan | 50% of cells and macros | 50.0% | runs/placement-1 |
+| Cells at synthesis | planned 50,000, limit 150,000 | 70,439 | runs/placement-1 |
+| Clock trees, routing, Gray buses, IR drop, DRC, LVS | see the requirements | not run yet | |
+
+Open items stand in `signoff/pending` with their figures.
+
+## Using it
+
+The project needs the machine's tools: the `signoff` command (the project's
+sign-off), OpenROAD with the OpenROAD flow scripts in `$FLOW_HOME` and the ASAP7
+platform, Yosys, Verilator, Python 3, and Rumur (Debian package `rumur`) for the
+protocol models.
+
+| Command | What it does |
+|---|---|
+| `make ci` | the test command: model self-checks, `signoff run --only lock,design,bench,mutants`, the flow through placement with its checks, the floorplan check (and its failure on a damaged copy), and `signoff run --early` on the placed database |
+| `make check` | lock, design, bench and mutants by `signoff` |
+| `make sim TEST=lock` | one bench run, local Verilator build |
+| `make model` | both Murphi models (outside CI, about three minutes) |
+| `make flow-place` | synthesis, floorplan and placement under `build/flow` |
+| `make check-floorplan` | floorplan and scan targets on the placed database |
+
+`build/` holds every generated file and is never committed.
+
+## Documents
+
+- `doc/specification.rst`: the design, clocking, resets and crossings, scoring,
+  failover, sizes and margins.
+- `doc/interface.rst`: ports, registers, and the outcome where requests meet.
+- `doc/floorplan.rst`: regions, macros, pins, clock roots and power grid.
+- `doc/design_review.rst`: the faults found in the plan, their fixes and the
+  runs that cover them.
+- `doc/protocol_models.rst`: the Murphi models and their findings.
+- `runs/`: the runs table and a record of each run that decided something.
