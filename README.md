@@ -23,7 +23,7 @@ pass-through (orange) by the north and south pins of the east column.
 This is the trial netlist: specification, protocol models, reference model,
 full RTL, testbench, constraints and the flow through detailed placement. Clock
 trees, routing, GDS and the sign-off in both modes are not done yet, so the
-design is **not signed off**. The figures below come from commit `FIGURE_COMMIT`
+design is **not signed off**. The figures below come from commit `0c3ead8` (placement 1) and the bench figures from the head of main
 and the run named with each.
 
 | Target | Goal | Measured | Run |
@@ -33,9 +33,9 @@ and the run named with each.
 | Bench runs | 12 pass, under 40 s | 12 pass, 3.9 s | `make check` |
 | Mutants, all modules | 85% | 73.3% (22 of 30), open | `make check` |
 | Mutants, control logic | 70% | met | `make check` |
-| core_clk slack after placement at SS | -47 ps or better | PLACED_CORE | runs/placement-1 |
-| rx_clk_N slack after placement at SS | -60 ps or better | PLACED_RX | runs/placement-1 |
-| apb_clk slack after placement at SS | -250 ps or better | PLACED_APB | runs/placement-1 |
+| core_clk slack after placement at SS | -47 ps or better | +81.6 ps (crossing bounds -2.3 ps, fixed in the RTL since) | runs/placement-1 |
+| rx_clk_N slack after placement at SS | -60 ps or better | +503.6 ps | runs/placement-1 |
+| apb_clk slack after placement at SS | -250 ps or better | +2,428 ps | runs/placement-1 |
 | Utilization at floorplan | 50% of cells and macros | 50.0% | runs/placement-1 |
 | Cells at synthesis | planned 50,000, limit 150,000 | 70,439 | runs/placement-1 |
 | Clock trees, routing, Gray buses, IR drop, DRC, LVS | see the requirements | not run yet | |
