@@ -28,3 +28,13 @@ run reaches the clock tree, global routing and detailed routing.
      - not run
      - 14,180 placed, 51%
      - placement-1.rst
+   * - mutants 1
+     - 0c3ead8
+     - RTL and bench only
+     -
+     -
+     -
+     -
+     -
+     -
+     - mutants-1.rst
