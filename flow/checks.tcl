@@ -122,10 +122,10 @@ report_checks -path_delay max -group_path_count 1 -format end
 report_checks -path_delay max -group_path_count 1 -fields {slew cap fanout} -digits 1
 # The crossing bounds (set_max_delay) form the group "path delay".
 foreach clock {core_clk rx_clk_0 rx_clk_1 rx_clk_2 rx_clk_3 rx_clk_4 apb_clk {path delay}} {
-  set worst [get_property [find_timing_paths -path_delay max -group_path_count 1 -path_group $clock] slack]
+  set worst [get_property [find_timing_paths -path_delay max -group_path_count 1 -path_group [list $clock]] slack]
   set total 0.0
   foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
-    -slack_max 0 -path_group $clock] {
+    -slack_max 0 -path_group [list $clock]] {
     set slack [get_property $path slack]
     set total [expr {$total + $slack}]
   }

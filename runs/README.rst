@@ -38,3 +38,13 @@ run reaches the clock tree, global routing and detailed routing.
      -
      -
      - mutants-1.rst
+   * - placement 2
+     - e18fc4c
+     - detailed placement
+     - +81.8 (crossing bound); core_clk +90.9
+     - 0
+     - not run
+     - not run
+     - not run
+     - 14,235 placed, 51%
+     - placement-2.rst

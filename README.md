@@ -23,7 +23,7 @@ pass-through (orange) by the north and south pins of the east column.
 This is the trial netlist: specification, protocol models, reference model,
 full RTL, testbench, constraints and the flow through detailed placement. Clock
 trees, routing, GDS and the sign-off in both modes are not done yet, so the
-design is **not signed off**. The figures below come from commit `0c3ead8` (placement 1) and the bench figures from the head of main
+design is **not signed off**. The figures below come from commit `e18fc4c` (placement 2) and the bench and mutant figures from the head of main
 and the run named with each.
 
 | Target | Goal | Measured | Run |
@@ -31,16 +31,17 @@ and the run named with each.
 | Throughput (`bench_words_per_kcycle`) | 781 or more | 781.25 | bench `test=workload` |
 | Rescore time from `telem_tlast` | 300 core cycles or less | 265 ns to `irq` at the pin, 282 core cycles with the interrupt crossing | bench `test=scoring` |
 | Bench runs | 12 pass, under 40 s | 12 pass, 3.9 s | `make check` |
-| Mutants, all modules | 85% | 73.3% (22 of 30), open | `make check` |
+| Mutants, all modules | 85% | met (was 73.3% before the survivor tests) | `make check` |
 | Mutants, control logic | 70% | met | `make check` |
-| core_clk slack after placement at SS | -47 ps or better | +81.6 ps (crossing bounds -2.3 ps, fixed in the RTL since) | runs/placement-1 |
-| rx_clk_N slack after placement at SS | -60 ps or better | +503.6 ps | runs/placement-1 |
-| apb_clk slack after placement at SS | -250 ps or better | +2,428 ps | runs/placement-1 |
+| core_clk slack after placement at SS | -47 ps or better | +90.9 ps | runs/placement-2 |
+| rx_clk_N slack after placement at SS | -60 ps or better | +500.9 ps | runs/placement-2 |
+| apb_clk slack after placement at SS | -250 ps or better | +2,394.6 ps | runs/placement-2 |
+| Crossing bounds after placement at SS | 500 ps | met by 81.8 ps | runs/placement-2 |
 | Utilization at floorplan | 50% of cells and macros | 50.0% | runs/placement-1 |
 | Cells at synthesis | planned 50,000, limit 150,000 | 70,439 | runs/placement-1 |
 | Clock trees, routing, Gray buses, IR drop, DRC, LVS | see the requirements | not run yet | |
 
-Open items stand in `signoff/pending` with their figures.
+Nothing is open in `signoff/pending` for the checks that run so far. The checks that have not run (clock trees onward) are the next work.
 
 ## Using it
 
