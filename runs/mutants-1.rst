@@ -53,4 +53,34 @@ Survivors and the test each asks for:
 - a pending map that holds lane 4;
 - ``pass_count`` bit 11, which needs 2,048 passes and is left to the bars.
 
-The miss stands in ``signoff/pending`` until the bench catches them.
+The miss stood in ``signoff/pending`` until the bench caught them.
+
+Third attempt, with the survivor tests
+--------------------------------------
+
+The bench gained the tests listed above. All runs still pass on the RTL (6.6 s
+of processor time in all).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Caught
+     - Bar
+   * - all modules
+     - 28 of 30 (93.3%), one more proved equivalent
+     - 85%
+   * - control logic
+     - 19 of 20 (95%), two more proved equivalent
+     - 70%
+
+Still surviving, and listed here as weaknesses of the bench:
+
+- ``pass_count`` bit 11 stuck at 0 (2,048 passes).
+- ``lane_write`` stop-seen term stuck at 1 in lane 3. Read control raises the
+  stop request within a few core cycles of every stop, long before the next
+  marker could start a lane that re-armed early, so no test at the ports has
+  told it apart yet.
+- ``lane_write`` ``take`` inverted in the overflow check of lane 4. The skew run
+  overflows running lanes, but lane 4 alone of the tool's draw survives, so the
+  overflow test does not yet reach that lane as a running lane.
