@@ -41,7 +41,19 @@ and the run named with each.
 | Cells at synthesis | planned 50,000, limit 150,000 | 70,439 | runs/placement-1 |
 | Clock trees, routing, Gray buses, IR drop, DRC, LVS | see the requirements | not run yet | |
 
-Nothing is open in `signoff/pending` for the checks that run so far. The checks that have not run (clock trees onward) are the next work.
+Nothing is open in `signoff/pending` for the checks that run so far. Open, and
+the next work:
+
+- clock trees, routing, GDS, the full `signoff run` in both modes, scan
+  stitching, and our own checks (Gray bus report, clock tree report, SLVT share,
+  four-state reset simulation, scan flush);
+- bench cases for two protocol-model findings (an undecided marker row holding
+  the output, and a withdrawn epoch followed by a second request before the far
+  end's late commit), which only unit benches covered;
+- three mutant survivors (runs/mutants-1.rst);
+- the health correlator's cells in the channels between the lane RAM pairs,
+  which were meant for read-address registers and hold buffers
+  (runs/placement-1.png), to be judged at global routing.
 
 ## Using it
 
