@@ -50,7 +50,7 @@ the next work:
 - bench cases for two protocol-model findings (an undecided marker row holding
   the output, and a withdrawn epoch followed by a second request before the far
   end's late commit), which only unit benches covered;
-- three mutant survivors (runs/mutants-1.rst);
+- three mutant survivors (see the record of mutant run 1);
 - the health correlator's cells in the channels between the lane RAM pairs,
   which were meant for read-address registers and hold buffers
   (runs/placement-1.png), to be judged at global routing.
@@ -75,11 +75,14 @@ protocol models.
 
 ## Documents
 
-- `doc/specification.rst`: the design, clocking, resets and crossings, scoring,
+The notes in `doc/`, in reStructuredText:
+
+- Spree-LHM specification: the design, clocking, resets and crossings, scoring,
   failover, sizes and margins.
-- `doc/interface.rst`: ports, registers, and the outcome where requests meet.
-- `doc/floorplan.rst`: regions, macros, pins, clock roots and power grid.
-- `doc/design_review.rst`: the faults found in the plan, their fixes and the
+- Spree-LHM interface: ports, registers, and the outcome where requests meet.
+- Spree-LHM floorplan: regions, macros, pins, clock roots and power grid.
+- Design review of the plan: the faults found in the plan, their fixes and the
   runs that cover them.
-- `doc/protocol_models.rst`: the Murphi models and their findings.
-- `runs/`: the runs table and a record of each run that decided something.
+- Failover protocol models: the Murphi models and their findings.
+
+`runs/` holds the runs table and a record of each run that decided something.
