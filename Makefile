@@ -26,7 +26,7 @@ sim: $(BUILD)/sim/Vspree_lhm_tb
 	$(BUILD)/sim/Vspree_lhm_tb +test=$(TEST) +period_ns=0.941
 
 bench: $(BUILD)/sim/Vspree_lhm_tb
-	for run in $(RUNS); do $(BUILD)/sim/Vspree_lhm_tb +test=$$run +period_ns=0.941 | tail -1 | sed "s/^/$$run: /"; done
+	for run in $(RUNS); do $(BUILD)/sim/Vspree_lhm_tb +test=$$run +period_ns=0.941 | grep -E '^BENCH (PASS|FAIL)' | tail -1 | sed "s/^/$$run: /"; done
 
 # CONTINUOUS INTEGRATION
 ci: model-test check ci-flow
