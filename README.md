@@ -30,7 +30,7 @@ and the run named with each.
 |---|---|---|---|
 | Throughput (`bench_words_per_kcycle`) | 781 or more | 781.25 | bench `test=workload` |
 | Rescore time from `telem_tlast` | 300 core cycles or less | 265 ns to `irq` at the pin, 282 core cycles with the interrupt crossing | bench `test=scoring` |
-| Bench runs | 12 pass, under 40 s | 12 pass, 6.6 s of processor time | `make check` (ca60b32) |
+| Bench runs | 12 pass, under 40 s | 12 pass, 7.1 s of processor time | `make check` (ca60b32) |
 | Mutants, all modules | 85% | 93.3% (28 of 30) | `make check`, runs/mutants-1 |
 | Mutants, control logic | 70% | 95% (19 of 20) | `make check`, runs/mutants-1 |
 | core_clk slack after placement at SS | -47 ps or better | +90.9 ps | runs/placement-2 |
