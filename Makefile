@@ -1,6 +1,8 @@
 SHELL := /bin/bash
 BUILD ?= build
 THREADS ?= 4
+SIGNOFF_THREADS ?= 8
+OWN_CHECKS = report-gray report-clock-tree report-cells scan-sim xcheck
 
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 MACRO_MODELS := rtl/macros/fakeregfile_64x64.v rtl/macros/fakeram_256x64.v
@@ -38,11 +40,19 @@ model-test:
 check:
 	signoff run signoff/spree_lhm.toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/check
 
+# A full rebuild to GDS, the ECO stage included, then the sign-off command and the project's own reports.
+# Every part runs even when an earlier one fails; the target fails if any did.
 signoff:
-	signoff run signoff/spree_lhm.toml --out $(BUILD)/signoff/full
+	@start=$$(date +%s); status=0; \
+	$(MAKE) --no-print-directory flow-finish || exit 1; \
+	signoff run signoff/spree_lhm.toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/full || status=1; \
+	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || { echo "FAILED: $$check"; status=1; }; done; \
+	echo "make signoff: $$(( $$(date +%s) - start )) s, status $$status"; exit $$status
 
 clean:
 	rm -rf $(BUILD)/sim $(BUILD)/signoff
 
 -include flow/flow.mk
 -include model/model.mk
+-include scripts/reports.mk
+-include tb/checks.mk

@@ -16,8 +16,14 @@ set_clock_uncertainty -hold 8 [get_clocks apb_clk]
 # MODE
 # Functional mode holds the scan controls and the idle scan clock low, so the clock muxes pass the functional clocks.
 set_case_analysis 0 [get_ports scan_mode]
-set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_clk]
+
+# The layout flow leaves scan_en free, so that the chains' shift paths get hold repair on the same trees and the
+# enable gets a buffer tree.
+if {![info exists ::env(FLOW_SCAN_EN_FREE)]} {
+  # Functional mode holds the scan enable low.
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]

@@ -53,11 +53,30 @@ export POST_RESIZE_TCL          = $(FLOW_SCRIPTS)/place_repair.tcl
 # The detailed placement improver moves cells out of their fences, so it stays off.
 export ENABLE_DPO               = 0
 
+# SCAN ENABLE
+# The flow times the scan inputs too, so hold repair covers the shift paths (see constraints/func.sdc).
+export FLOW_SCAN_EN_FREE = 1
+
 # CLOCK TREE
+# pre_cts.tcl stitches the chains and takes the SRAMs off the tree; post_cts.tcl hangs them on the register tree.
+export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/pre_cts.tcl
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_SL
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_SCRIPTS)/post_cts.tcl
 export FLOW_SDC               = $(SDC_FILE)
 
+# Metrics reports time paths from the clock ports, which the clock muxes make slow to trace; the sign-off
+# command and the project's own reports give the figures.
+export SKIP_REPORT_METRICS = 1
+
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# Repair at global routing legalizes new buffers, which must join the fences they land in first.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/fence_adopt.tcl
+
+# FINISHING
+# The fakeregfile views have no GDS, so the merge allows their cells empty.
+export GDS_ALLOW_EMPTY      = fake.*
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_rc.tcl

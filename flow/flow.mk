@@ -22,7 +22,11 @@ FLOW_SYNTH_INPUTS     = $(FLOW_STAMPS)/settings.txt $(sort $(wildcard rtl/*.v)) 
 FLOW_FLOORPLAN_INPUTS = $(FLOW_STAMPS)/synth.hash flow/plan.tcl flow/pins.tcl flow/macros.tcl flow/regions.tcl \
 	flow/pdn.tcl
 FLOW_PLACE_INPUTS     = $(FLOW_STAMPS)/floorplan.hash flow/place_repair.tcl
-FLOW_CTS_INPUTS       = $(FLOW_STAMPS)/place.hash flow/post_cts.tcl
+FLOW_CTS_INPUTS       = $(FLOW_STAMPS)/place.hash flow/pre_cts.tcl flow/scan_stitch.tcl flow/fence_adopt.tcl flow/post_cts.tcl
+FLOW_GRT_INPUTS       = $(FLOW_STAMPS)/cts.hash flow/fence_adopt.tcl
+FLOW_ROUTE_INPUTS     = $(FLOW_STAMPS)/grt.hash
+FLOW_ECO_INPUTS       = $(FLOW_STAMPS)/route.hash flow/eco.tcl
+FLOW_FINISH_INPUTS    = $(FLOW_STAMPS)/eco.hash flow/final_rc.tcl
 
 # The settings that flow.mk passes on the command line count as synthesis inputs too.
 $(FLOW_STAMPS)/settings.txt: FLOW_FORCE
@@ -33,6 +37,14 @@ $(FLOW_STAMPS)/settings.txt: FLOW_FORCE
 # later stage bind to them by name and the core is sized with them.
 FLOW_SCAN_SWAP = && cp $(FLOW_RESULTS)/1_synth.odb $(FLOW_RESULTS)/1_synth_plain.odb && \
 	env SCAN_ODB=$(FLOW_RESULTS)/1_synth.odb $(FLOW_OPENROAD) -log $(FLOW_BUILD)/logs/scan_swap.log flow/scan_swap.tcl
+
+# The routed database is kept as 5_routed.odb; the ECO stage reads it and writes 5_route.odb, which the
+# finishing stage reads, even when the ECO has nothing to fix.
+FLOW_ROUTED_COPY = && cp $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_RESULTS)/5_routed.odb
+FLOW_ECO_RUN = && env PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 PLATFORM_LIBS=$(FLOW_HOME)/platforms/asap7/lib/NLDM \
+	ECO_INPUT=$(FLOW_RESULTS)/5_routed.odb ECO_OUTPUT=$(FLOW_RESULTS)/5_route.odb ECO_SDC=constraints/func.sdc \
+	ECO_REPORT=$(FLOW_BUILD)/reports/eco.txt FLOW_SCAN_EN_FREE=1 \
+	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/logs/eco.log flow/eco.tcl
 
 # Each stage reruns only when the hash of its inputs' content differs from its stamp, so dates never matter.
 # A stage's stamp is an input of the next one.
@@ -53,8 +65,12 @@ $(eval $(call flow_stage,synth,$(FLOW_SYNTH_INPUTS),$(FLOW_RESULTS)/1_synth.odb,
 $(eval $(call flow_stage,floorplan,$(FLOW_FLOORPLAN_INPUTS),$(FLOW_RESULTS)/2_floorplan.odb,do-floorplan))
 $(eval $(call flow_stage,place,$(FLOW_PLACE_INPUTS),$(FLOW_RESULTS)/3_place.odb,do-place))
 $(eval $(call flow_stage,cts,$(FLOW_CTS_INPUTS),$(FLOW_RESULTS)/4_cts.odb,do-cts))
+$(eval $(call flow_stage,grt,$(FLOW_GRT_INPUTS),$(FLOW_RESULTS)/5_1_grt.odb,do-5_1_grt))
+$(eval $(call flow_stage,route,$(FLOW_ROUTE_INPUTS),$(FLOW_RESULTS)/5_routed.odb,do-5_2_route do-5_3_fillcell,$(FLOW_ROUTED_COPY)))
+$(eval $(call flow_stage,eco,$(FLOW_ECO_INPUTS),$(FLOW_RESULTS)/5_route.odb,do-5_route.sdc,$(FLOW_ECO_RUN)))
+$(eval $(call flow_stage,finish,$(FLOW_FINISH_INPUTS),$(FLOW_RESULTS)/6_final.gds,do-finish do-gds))
 
-.PHONY: FLOW_FORCE flow-synth flow-floorplan flow-place flow-cts flow-units flow-check check-floorplan \
+.PHONY: FLOW_FORCE flow-synth flow-floorplan flow-place flow-cts flow-grt flow-route flow-eco flow-finish flow-units flow-check check-floorplan \
 	check-floorplan-damaged ci-flow
 FLOW_FORCE:
 
@@ -62,6 +78,10 @@ flow-synth: $(FLOW_STAMPS)/synth.hash
 flow-floorplan: $(FLOW_STAMPS)/floorplan.hash
 flow-place: $(FLOW_STAMPS)/place.hash
 flow-cts: $(FLOW_STAMPS)/cts.hash
+flow-grt: $(FLOW_STAMPS)/grt.hash
+flow-route: $(FLOW_STAMPS)/route.hash
+flow-eco: $(FLOW_STAMPS)/eco.hash
+flow-finish: $(FLOW_STAMPS)/finish.hash
 
 # CELLS PER UNIT
 flow-units: flow-synth

@@ -1,8 +1,75 @@
+# SRAM CLOCK PINS
+# Each SRAM clock pin that pre_cts.tcl took off joins the nearest leaf of the tree that grew from its old net,
+# so the SRAM is clocked with the registers around it.
+set block [ord::get_db_block]
+
+proc tree_leaves {net} {
+  set leaves {}
+  set pending [list $net]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set drives_register 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if {[string match clkbuf* [[$iterm getInst] getName]] || [string match clkload* [[$iterm getInst] getName]]} {
+        foreach output [[$iterm getInst] getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [$output getNet]
+          }
+        }
+      } elseif {[$master isSequential]} {
+        set drives_register 1
+      }
+    }
+    if {$drives_register} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+foreach entry $::sram_clock_pins {
+  lassign $entry iterm root_name
+  set root [$block findNet $root_name]
+  set leaves [tree_leaves $root]
+  if {[llength $leaves] == 0} {
+    utl::error FLW 931 "No register leaf under $root_name for [[$iterm getInst] getName]."
+  }
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set best {}
+  set best_distance {}
+  foreach leaf $leaves {
+    foreach driver [$leaf getITerms] {
+      if {[$driver isOutputSignal]} {
+        lassign [$driver getAvgXY] found x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$best eq "" || $distance < $best_distance} {
+          set best $leaf
+          set best_distance $distance
+        }
+      }
+    }
+  }
+  $iterm connect $best
+  utl::info FLW 932 [format "%s/%s on %s, driver %.1f um away." [[$iterm getInst] getName] \
+    [[$iterm getMTerm] getName] [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+}
+
 # PORT BUDGETS ON THE BUILT TREE
 # Port delays count from the mean arrival at the registers, which exists only once the tree is built,
 # so the constraints are read again before any timing repair.
 set ::clock_tree_built 1
 source $::env(FLOW_SDC)
 
+# The SRAM pins joined their leaves outside the estimator's view, so the parasitics are estimated afresh.
+estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
+
+# SUPPLY
+# Tree, repair and scan-out buffers join the supply nets here.
+global_connect

@@ -180,7 +180,16 @@ dict for {lane pair} [lsort -stride 2 -index 0 -integer $lane_pairs] {
 # SCAN
 set plain {}
 set scan_flops 0
-set scan_enable [[$block findBTerm scan_en] getNet]
+# The enable reaches the flops through the buffer tree that repair builds, so every net behind its buffers counts.
+set enable_nets [list [[$block findBTerm scan_en] getNet]]
+for {set index 0} {$index < [llength $enable_nets]} {incr index} {
+  foreach iterm [[lindex $enable_nets $index] getITerms] {
+    set load [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match BUF* [[$load getMaster] getName]]} {
+      lappend enable_nets [[$load findITerm Y] getNet]
+    }
+  }
+}
 set loose_enable 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -188,13 +197,13 @@ foreach inst [$block getInsts] {
     lappend plain [$inst getName]
   } elseif {[string match SDFH* $master]} {
     incr scan_flops
-    if {[[$inst findITerm SE] getNet] ne $scan_enable} {
+    if {[[$inst findITerm SE] getNet] ni $enable_nets} {
       incr loose_enable
     }
   }
 }
 judge [expr {[llength $plain] == 0}] "no plain DFFHQN flops left ([llength $plain]: [lrange $plain 0 2])"
-judge [expr {$scan_flops > 0 && $loose_enable == 0}] "$scan_flops scan flops, every SE on scan_en ($loose_enable not)"
+judge [expr {$scan_flops > 0 && $loose_enable == 0}] "$scan_flops scan flops, every SE on scan_en or its buffers ($loose_enable not)"
 
 set missing {}
 foreach port {scan_clk scan_mode scan_en} {
