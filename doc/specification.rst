@@ -656,3 +656,53 @@ Throughput
 on 25 of 32 core cycles. At -100 ppm the figure is 781.17 words per 1000 cycles
 against a goal of 781, so the workload measures at the nominal rate with exact
 clock periods.
+
+Scan
+----
+
+Every functional register is a scan flop (``SDFH``, which has only ``QN``, so
+each stage inverts). The flow stitches 16 chains by location after placement:
+ten on ``core_clk`` in bands of equal count from south to north, one on each
+``rx_clk_N`` and one on ``apb_clk``. No chain crosses a functional clock domain,
+so each chain shifts on one tree behind its clock multiplexer. A chain runs east
+through the upper half of its band and back west through the lower half, so
+both ends lie by the scan pins on the west edge.
+
+- The two asynchronous flops of each reset synchronizer have no scan twin and
+  stay off the chains. The release delay line behind them is on the chains,
+  because ``scan_mode`` holds the synchronizer's reset output inactive.
+- No chain ends on a synchronizer's first stage, whose output would otherwise
+  reach ``scan_out``.
+- ``scan_out[i]`` is driven by a buffer beside the chain's last flop.
+
+Chain ``i`` of ``N`` flops gives ``scan_out[i]`` equal to ``scan_in[i]``
+delayed by ``N`` shift cycles, inverted when ``N`` is odd.
+
+Implementation targets
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+   * - Setup and hold, SS 0.63 V 100 C with 5% OCV
+     - met
+   * - Hold, FF
+     - met
+   * - Clock uncertainty, setup
+     - 30 ps core, 36 ps lanes, 150 ps apb and scan
+   * - Clock uncertainty, hold
+     - 8 ps
+   * - Insertion delay of every clock tree, registers and SRAM clock pins
+     - at most 350 ps
+   * - Skew of every clock tree, registers and SRAM clock pins
+     - at most 80 ps
+   * - Every Gray bus, source to first synchronizer stage
+     - at most 500 ps
+   * - Every Gray bus, spread between bits
+     - at most 100 ps
+   * - SLVT share of standard cells
+     - at most 35%
+   * - Static IR drop per rail
+     - at most 3%

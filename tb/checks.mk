@@ -1,0 +1,72 @@
+CHECK_SIM := $(BUILD)/check_sim
+
+SCAN_NETLIST ?= $(BUILD)/flow/results/asap7/spree_lhm/base/6_final.v
+SCAN_CHAINS ?= $(BUILD)/flow/results/asap7/spree_lhm/base/scan_chains.txt
+SCAN_CELLS := $(CHECK_SIM)/cells/asap7_cells.v
+SCAN_DAMAGED_CHAIN ?= 3
+XCHECK_SKIPPED ?= core lane2 apb
+
+.PHONY: xcheck xcheck-damaged scan-sim scan-sim-damaged
+
+# FOUR-STATE RESET CHECK
+$(CHECK_SIM)/reset_x.vvp: $(RTL) $(MACRO_MODELS) $(CELL_MODELS) tb/reset_x_tb.v
+	@test -n "$(RTL)" || { echo "xcheck: RTL list is empty, include tb/checks.mk from the top Makefile"; exit 1; }
+	mkdir -p $(CHECK_SIM)
+	iverilog -g2012 -o $@ -s reset_x_tb $^
+
+xcheck: $(CHECK_SIM)/reset_x.vvp
+	set -o pipefail; timeout 300 vvp -n $< | tee $(CHECK_SIM)/xcheck.log
+	grep -q '^XCHECK PASS' $(CHECK_SIM)/xcheck.log
+
+# Each run leaves one reset pin high and must end in $$fatal (exit 1) after
+# reporting an X on a control output.
+xcheck-damaged: $(CHECK_SIM)/reset_x.vvp
+	@for domain in $(XCHECK_SKIPPED); do \
+	  log=$(CHECK_SIM)/xcheck_skip_$$domain.log; \
+	  timeout 300 vvp -n $< +skip_reset=$$domain > $$log 2>&1; status=$$?; \
+	  if [ $$status -ne 1 ] || ! grep -q "^XCHECK reset of $$domain not applied" $$log \
+	     || ! grep -qE '^XCHECK FAIL [a-z_]+ is X or Z' $$log; then \
+	    echo "xcheck-damaged: run without the $$domain reset did not fail on an X (exit $$status), see $$log"; exit 1; \
+	  fi; \
+	  echo "xcheck-damaged: $$domain reset left out, failed as expected: $$(grep -m1 -E '^XCHECK FAIL' $$log)"; \
+	done
+
+# SCAN SHIFT SIMULATION
+$(SCAN_CELLS): tb/cell_models.py tb/models/ICGx2_ASAP7_75t_R.v
+	python3 tb/cell_models.py --icg tb/models/ICGx2_ASAP7_75t_R.v --out $@
+
+define scan_inputs
+	@test -f $(SCAN_NETLIST) || { echo "$@: no netlist $(SCAN_NETLIST)"; exit 1; }
+	@test -f $(SCAN_CHAINS) || { echo "$@: no chain list $(SCAN_CHAINS)"; exit 1; }
+	mkdir -p $(CHECK_SIM)
+endef
+
+define scan_run
+	rm -f $(CHECK_SIM)/$(3).vvp
+	iverilog -g2005 -o $(CHECK_SIM)/$(3).vvp -s scan_shift_tb tb/scan_shift_tb.v $(SCAN_CELLS) $(MACRO_MODELS) $(1) \
+	  > $(CHECK_SIM)/$(3)_compile.log 2>&1 || { cat $(CHECK_SIM)/$(3)_compile.log; exit 1; }
+	timeout 600 vvp -n $(CHECK_SIM)/$(3).vvp +chains=$(2) > $(CHECK_SIM)/$(3).log 2>&1; echo "exit $$?" >> $(CHECK_SIM)/$(3).log
+	@cat $(CHECK_SIM)/$(3).log
+endef
+
+scan-sim: $(SCAN_CELLS)
+	$(scan_inputs)
+	python3 tb/scan_netlist.py check $(SCAN_NETLIST) $(SCAN_CHAINS)
+	$(call scan_run,$(SCAN_NETLIST),$(SCAN_CHAINS),scan_sim)
+	@grep -q '^SCAN PASS' $(CHECK_SIM)/scan_sim.log && grep -qx 'exit 0' $(CHECK_SIM)/scan_sim.log
+
+# The damaged chain must be the only one to fail, and the run must end in
+# $$fatal rather than a crash or a time-out.
+scan-sim-damaged: $(SCAN_CELLS)
+	$(scan_inputs)
+	mkdir -p $(CHECK_SIM)/damaged
+	python3 tb/scan_netlist.py damage $(SCAN_NETLIST) $(SCAN_CHAINS) --chain $(SCAN_DAMAGED_CHAIN) \
+	  --out $(CHECK_SIM)/damaged/netlist.v
+	$(call scan_run,$(CHECK_SIM)/damaged/netlist.v,$(SCAN_CHAINS),scan_damaged)
+	@log=$(CHECK_SIM)/scan_damaged.log; \
+	if grep -qx 'exit 1' $$log && grep -q '^SCAN FAIL chain $(SCAN_DAMAGED_CHAIN):' $$log \
+	   && [ $$(grep -cE '^SCAN chain .* PASS$$' $$log) -eq 15 ]; then \
+	  echo "scan-sim-damaged: chain $(SCAN_DAMAGED_CHAIN) failed as expected, the other 15 passed"; \
+	else \
+	  echo "scan-sim-damaged: the damaged netlist did not fail as expected, see $$log"; exit 1; \
+	fi
