@@ -38,7 +38,7 @@ model-test:
 
 # SIGN-OFF
 check:
-	signoff run signoff/spree_lhm.toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/check
+	signoff run signoff/spree_lhm.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/check
 
 # A full rebuild to GDS, the ECO stage included, then the sign-off command and the project's own reports.
 # Every part runs even when an earlier one fails; the target fails if any did.
