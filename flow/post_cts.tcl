@@ -67,6 +67,12 @@ source $::env(FLOW_SDC)
 
 # The SRAM pins joined their leaves outside the estimator's view, so the parasitics are estimated afresh.
 estimate_parasitics -placement
+
+# HOLD DELAY CELLS
+# Every pass_in and rx_data bit needs 40 to 60 ps of hold delay at FF. In BUFx2 that took five cells a bit and
+# 2,600 of them crowded the north-east corner until global routing overflowed, so the HB delay cells, which the
+# platform's *xp* pattern bars, are freed for this repair.
+unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
 repair_timing_helper
 detailed_placement
 
