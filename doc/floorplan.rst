@@ -209,6 +209,28 @@ We fence every mux next to its pin.
 - The apb mux and reset synchronizer belong to the west column, by ``apb_clk``.
 - Clock gates exist only in the health engines.
 
+Clock trees
+-----------
+
+The tree builder grows one tree from each mux output with BUFx12 (SLVT)
+buffers, estimated on M5 wire resistance, which is where most of the tree
+routes. Before the tree is built the flow does three things.
+
+- The clock mux cells are swapped from NAND2x1 to NAND2x2. At x1 they took
+  about 120 ps of the core tree's insertion delay, and the resizer never sizes
+  cells on a clock net.
+- The SRAM clock pins are taken off their nets. Left on, they get a macro tree
+  of their own, clocked well ahead of the registers. Once the trees exist each
+  pin joins the nearest leaf net of its own register tree.
+- Fences stop excluding other cells. From here on, a new cell that lands inside
+  a fence joins it, up to 85% of the fence's area, because the legalizer keeps
+  cells of no fence out of every fence and the lane tiles have no room for them
+  otherwise.
+
+Hold repair after the tree may use the HB delay cells. Every ``pass_in`` and
+``rx_data`` bit needs 40 to 60 ps of hold delay at FF, because its minimum input
+delay is 0 against the mean clock arrival. In BUFx2 that took five cells a bit.
+
 Power grid
 ----------
 
