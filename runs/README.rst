@@ -48,3 +48,23 @@ run reaches the clock tree, global routing and detailed routing.
      - not run
      - 14,235 placed, 51%
      - placement-2.rst
+   * - route 1, BUFx2 hold
+     - c7cf898
+     - global routing, failed
+     - not judged
+     - not judged
+     - 6,839 hold buffers after the tree
+     - 1,471
+     - not run
+     - not judged
+     - route-1.rst
+   * - route 1, HB hold cells
+     - 6011fbe
+     - global routing
+     - +0.07 (pass_in to stage 1, estimated)
+     - not judged
+     - 3,197 + 131 hold buffers
+     - 0
+     - not run
+     - not judged
+     - route-1.rst
