@@ -59,17 +59,26 @@ the next work:
 
 The project needs the machine's tools: the `signoff` command (the project's
 sign-off), OpenROAD with the OpenROAD flow scripts in `$FLOW_HOME` and the ASAP7
-platform, Yosys, Verilator, Python 3, and Rumur (Debian package `rumur`) for the
+platform, Yosys, Verilator, Icarus Verilog, KLayout's Python module (`$PYTHON_EXE`) for the pictures, Python 3, and Rumur (Debian package `rumur`) for the
 protocol models.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model self-checks, `signoff run --only lock,design,bench,mutants`, the flow through placement with its checks, the floorplan check (and its failure on a damaged copy), and `signoff run --early` on the placed database |
-| `make check` | lock, design, bench and mutants by `signoff` |
+| `make ci` | the test command: model self-checks, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement with its checks, the floorplan check (and its failure on a damaged copy), and `signoff run --early` on the placed database |
+| `make check` | lock, design, bench, coverage and mutants by `signoff` |
+| `make signoff` | the whole flow from a clean checkout to GDS, the ECO stage included, then the full `signoff run` and our own checks; prints its run time |
 | `make sim TEST=lock` | one bench run, local Verilator build |
 | `make model` | both Murphi models (outside CI, about three minutes) |
-| `make flow-place` | synthesis, floorplan and placement under `build/flow` |
+| `make flow-place`, `flow-cts`, `flow-grt`, `flow-route`, `flow-eco`, `flow-finish` | the flow to each stage under `build/flow`; a stage reruns only when the content of its inputs changes |
 | `make check-floorplan` | floorplan and scan targets on the placed database |
+| `make report-gray`, `report-clock-tree`, `report-cells` | Gray bus, clock tree and cell reports on the routed database, into `build/reports` |
+| `make scan-sim`, `make xcheck` | scan shift simulation through all 16 chains of the final netlist, and the four-state reset simulation of the RTL |
+| `make reports-damaged`, `scan-sim-damaged`, `xcheck-damaged` | each own check run on a damaged input, where it must fail |
+
+Our own checks cover what `signoff` does not measure: the Gray bus bounds, clock
+tree insertion and skew with the SRAM clock pins counted, the SLVT share and the
+utilization per region, the scan shift, and the four-state reset. The block is
+flat, so flat timing across a hierarchy does not apply.
 
 `build/` holds every generated file and is never committed.
 
