@@ -76,6 +76,25 @@ set apb_outputs [get_ports {apb_prdata* apb_pready apb_pslverr telem_tready irq}
 set_output_delay {*}$outside -max 2000 $apb_outputs
 set_output_delay {*}$outside -min 0 $apb_outputs
 
+# SCAN PORTS
+# The chains stay wired in functional mode, so each chain's ports get 40% of its own clock's period outside.
+# Chains 0 to 9 are on core_clk, 10 to 14 on the lanes and 15 on apb_clk.
+foreach chain {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15} {
+  if {$chain < 10} {
+    set clock core_clk
+  } elseif {$chain < 15} {
+    set clock rx_clk_[expr {$chain - 10}]
+  } else {
+    set clock apb_clk
+  }
+  set budget [expr {0.4 * [get_property [get_clocks $clock] period]}]
+  set outside [at_mean_arrival $clock]
+  set_input_delay {*}$outside -max $budget [get_ports "scan_in\[$chain\]"]
+  set_input_delay {*}$outside -min 0 [get_ports "scan_in\[$chain\]"]
+  set_output_delay {*}$outside -max $budget [get_ports "scan_out\[$chain\]"]
+  set_output_delay {*}$outside -min 0 [get_ports "scan_out\[$chain\]"]
+}
+
 # RESETS
 # Each reset pin is asserted asynchronously into its own two-flop synchronizer, and release is resynchronized there.
 # Bound the wire to the synchronizer like a crossing instead of timing it against a clock that the pin does not follow.

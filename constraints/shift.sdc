@@ -46,3 +46,11 @@ set reset_ports [get_ports {core_rst_n rx_rst_n_* apb_rst_n}]
 set_input_delay {*}$outside 0 $reset_ports
 set_max_delay 500 -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
+
+# SCAN FLOP DATA INPUTS
+set scan_flops [get_cells -filter "ref_name =~ SDFH*" *]
+# scan_en is 1 in shift, and a scan flop's next state is (SE ? SI : D), so its D input captures nothing. The D pins'
+# checks are cut, setup and hold, so that the functional paths between the trees and from the data ports, which
+# no shift cycle uses, are not timed against scan_clk. The SI paths, the ports' own budgets into SI and out of the
+# chains, and every clock pin stay timed.
+set_false_path -to [get_pins -of_objects $scan_flops -filter "lib_pin_name == D"]

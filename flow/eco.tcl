@@ -27,9 +27,11 @@ write_spef $spef
 read_spef -corner slow $spef
 read_spef -corner fast $spef
 
+# The timer's own unit is the second.
 proc slack_summary {label} {
   set line [format "%-8s setup %8.1f ps  tns %9.1f ps  hold %8.1f ps" $label \
-    [sta::worst_slack_cmd max] [sta::total_negative_slack_cmd max] [sta::worst_slack_cmd min]]
+    [expr {1e12 * [sta::worst_slack_cmd max]}] [expr {1e12 * [sta::total_negative_slack_cmd max]}] \
+    [expr {1e12 * [sta::worst_slack_cmd min]}]]
   puts $line
   return $line
 }
@@ -59,9 +61,10 @@ if {$setup_miss || $hold_miss} {
   filler_placement {FILLERxp5_ASAP7_75t_* DECAPx*_ASAP7_75t_*}
   global_connect
   puts $report "repair: setup $setup_miss, hold $hold_miss"
+  write_db $::env(ECO_OUTPUT)
 } else {
+  # Extraction drops the router's patches from the database, so an unchanged design is passed on as routed.
   puts $report "nothing to repair"
+  file copy -force $::env(ECO_INPUT) $::env(ECO_OUTPUT)
 }
 close $report
-
-write_db $::env(ECO_OUTPUT)

@@ -28,6 +28,12 @@ model = ["rtl/macros/fakeregfile_64x64.v"]
 name = "fakeram_256x64"
 model = ["rtl/macros/fakeram_256x64.v"]
 
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are 32-bit words on word addresses, so the register block decodes apb_paddr[11:2] only"
+
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
