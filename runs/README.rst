@@ -68,3 +68,13 @@ run reaches the clock tree, global routing and detailed routing.
      - not run
      - not judged
      - route-1.rst
+   * - route 1, to GDS
+     - b1e571e
+     - GDS and full sign-off, both modes
+     - +2.4 (func, SS)
+     - 0 (func); setup met in shift
+     - func -70.8 at SS (14 scan inputs); shift -155 at FF (12 SI), -61 output
+     - 0
+     - 0 router markers (after the patch fix)
+     - 11,061 cells, 27,773 core
+     - route-1.rst

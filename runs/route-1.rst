@@ -97,3 +97,122 @@ estimated with the platform's resistance:
 
 The core tree misses 350 ps by 32 ps on estimated wires. The routed figure
 decides.
+
+Detailed routing and GDS
+------------------------
+
+Detailed routing on 12 threads took 67 minutes and ended clean.
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 21298.    (iteration 0)
+   [INFO DRT-0199]   Number of violations = 2015.     (iteration 1)
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0198] Complete detail routing.
+
+The ECO stage extracted the routed database and found nothing to repair in the
+flow's functional constraints (setup +7.3 ps, hold +5.3 ps, both corners). The
+flow's final report gave 2.00% worst static drop on VDD.
+
+Stage times on 8 to 12 threads: synthesis 150 s, floorplan 134 s, placement
+704 s, clock tree 570 s, global routing 980 s, detailed routing 4,010 s, ECO
+235 s, finishing and GDS 384 s, about 2 hours in all.
+
+Sign-off, first attempt
+-----------------------
+
+The first full ``signoff run`` (40 minutes) failed routing and DRC by the
+thousand: 22,235 M2 min-area and 4,769 M3 corner-spacing markers, and 8 M2
+shapes of the database missing from the GDS. The checker's own note named the
+cause:
+
+.. code-block:: text
+
+   note: no wire has a patch: extract_parasitics drops them, so write the database and the DEF before it
+
+The ECO stage had extracted parasitics and then written the database. It now
+passes an unchanged design on as routed. The same run also failed
+
+- structure, on ``apb_paddr[1:0]`` unread (word addresses, now allowed with
+  that reason);
+- constrained, on the 32 scan ports with no budget in ``func`` (each chain's
+  ports now get 40% of its own clock);
+- hold in shift on 747 D pins (functional paths between trees and from data
+  ports, which no shift cycle captures; ``shift.sdc`` now cuts the scan flops'
+  D checks, since SE is held at 1).
+
+Sign-off, second attempt
+------------------------
+
+The second full run (45 minutes, with ``--record`` into runs/signoff.csv) passed
+26 checks and failed two, slack and electrical.
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed, 615 s
+   FAIL  electrical   6 of 13 items passed, 715 s
+   FAIL  slack        33 of 42 items passed, 719 s
+   PASS  ir           2 of 2 items passed, 1540 s
+   PASS  drc          3 of 3 items passed, 1879 s
+   PASS  routing      6 of 6 items passed, 1945 s
+   PASS  clocks       28 of 28 items passed, 2676 s
+   SIGNOFF FAIL spree_lhm (not signed off): 26 passed; failed: slack, electrical
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup (ps)
+     - Hold (ps)
+   * - func SS
+     - +2.4
+     - -70.8 (14 scan inputs)
+   * - func TT
+     - +134.2
+     - -52.1
+   * - func FF
+     - +204.0
+     - -47.4
+   * - shift SS
+     - +42.3
+     - -236.3 (13 SI), output -39.4
+   * - shift TT
+     - +162.8
+     - -179.2, output -55.2
+   * - shift FF
+     - +221.7
+     - -155.2, output -61.4
+
+Every hold miss in ``func`` is a scan input into its chain's first SI, which
+the flow never timed. Static drop 2.39% (16.7 mV), power 114.6 mW (73.3 mW of
+it the SRAMs' stated figures, so an estimate), utilization 53.9%, 81,245 placed
+cells. Electrical fails on 266 pins over the slew limit at SS, worst 1.137 ns
+on ``scan_mode`` at the core clock mux, and on 17 scan ports without an input
+buffer. The misses stand in signoff/pending, which was written after this run
+started, so the run does not show them as pending.
+
+Own checks on the routed database
+---------------------------------
+
+.. code-block:: text
+
+   gray_bus_report slow: PASS: 17 Gray buses at slow, longest 145.9 ps (limit 500), widest spread 50.8 ps (limit 100)
+   gray_bus_report fast: PASS: 17 Gray buses at fast, longest 75.1 ps (limit 500), widest spread 24.8 ps (limit 100)
+   clock_tree_report slow: PASS: 7 clock trees at slow with 22 SRAM clock pins, limits 350 ps insertion and 80 ps skew
+   clock_tree_report fast: PASS: 7 clock trees at fast with 22 SRAM clock pins, limits 350 ps insertion and 80 ps skew
+   cell_report: PASS: SLVT 24.9% of 80584 logic cells (limit 35%)
+
+   tree      registers macros insertion    skew  result latest and earliest sink
+   core_clk       7428     12     339.6    49.4  pass   g_lane[2].u_ram/u_high/rclk
+   rx_clk_0       1088      2     156.9    20.5  pass   g_lane[0].u_ram/u_low/wclk
+   rx_clk_4       1088      2     174.7    19.0  pass   g_lane[4].u_ram/u_low/wclk
+   apb_clk         377      0     141.7    16.2  pass   u_register_block/apb_prdata[8]$_SDFF_PN0_/CLK
+
+``make scan-sim`` on the final netlist passed all 16 chains at their listed
+lengths, and ``make xcheck`` passed. These ran on the database before the ECO
+stage was mended, which differs from the signed one only in the router's
+patches.
+
+Not run: ``make signoff`` as one command from a clean checkout (its stages
+were run one by one here), and the damaged-input runs of the report scripts on
+the routed database (they were seen to fail on the tree-built database).
