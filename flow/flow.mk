@@ -115,3 +115,9 @@ check-floorplan-damaged: flow-place
 
 ci-flow: flow-check check-floorplan check-floorplan-damaged
 	signoff run signoff/spree_lhm.toml --early $(FLOW_PLACED) --out build/signoff_early
+
+# LAYOUT PICTURE
+# The routed picture in runs/ comes from the final GDS.
+.PHONY: flow-picture
+flow-picture: flow-finish
+	$(PYTHON_EXE) scripts/layout_picture.py $(FLOW_RESULTS)/6_final.gds runs/routed.png
