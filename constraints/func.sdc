@@ -15,13 +15,12 @@ set_clock_uncertainty -hold 8 [get_clocks apb_clk]
 
 # MODE
 # Functional mode holds the scan controls and the idle scan clock low, so the clock muxes pass the functional clocks.
-set_case_analysis 0 [get_ports scan_mode]
-set_case_analysis 0 [get_ports scan_clk]
-
-# The layout flow leaves scan_en free, so that the chains' shift paths get hold repair on the same trees and the
-# enable gets a buffer tree.
+# The layout flow leaves all three free. Hold repair then covers the chains' shift paths on the same trees, and
+# buffering covers scan_en, scan_mode and scan_clk, which reach every clock mux and reset synchronizer across the
+# die. The repair passes over a net that case analysis holds constant.
 if {![info exists ::env(FLOW_SCAN_EN_FREE)]} {
-  # Functional mode holds the scan enable low.
+  set_case_analysis 0 [get_ports scan_mode]
+  set_case_analysis 0 [get_ports scan_clk]
   set_case_analysis 0 [get_ports scan_en]
 }
 

@@ -7,8 +7,8 @@ changes such as resets and failover, and the timing, area and throughput
 budgets. Each failing case was fixed in the plan, and no requirement was relaxed
 to make a case pass. The specification holds the rules that resulted.
 
-The last column of each table names the bench run (``test=NAME``) or the flow
-run that covers the case.
+The last column of each table names the bench run (``test=NAME``), the flow run
+or the check that covers the case.
 
 First round
 -----------
@@ -214,6 +214,79 @@ now in the specification.
        4 apb), so the partners see the flag fall first. The minimum reset
        lengths include this delay.
      - ``test=reset_all``, ``test=reset_core``
+
+First full pass
+---------------
+
+These findings came from reading the first routed pass (route 1) and its
+sign-off. Each change to the frozen RTL answers one finding in this table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 8 36 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 16
+     - The first failover request after power-up carries an unknown epoch in
+       four-state simulation. The last requested epoch has no reset, so that a
+       core reset keeps it (case 11), and nothing gives it a value before the
+       first request. ``fov_req_epoch`` is then unknown after reset.
+     - medium
+     - A reset of the whole block, with the core in reset while the apb domain
+       is in reset too, clears the last requested epoch to 0. The core takes
+       the apb state from its existing synchronized copy of ``apb_up``, which
+       no core reset clears. A core reset alone or an apb reset alone keeps
+       the epoch. The next request carries epoch 1, or 2 when the current
+       epoch is 1. The far end must not commit, after a reset of the whole
+       block, a request that it received before it (the specification,
+       sections Failover controller and Minimum reset length).
+     - ``make xcheck``, in which the four-state simulation now runs to the
+       first failover request, and ``test=reset_all``, with a reset of the
+       whole block.
+   * - 17
+     - The pass-through must keep exactly two register stages pin to pin, but
+       no check of our own reads that from the final netlist, which scan
+       stitching, hold repair and the ECO stage all edit after synthesis.
+     - medium
+     - A check on the final netlist traces every one of the 520 bits from
+       ``pass_out`` back to ``pass_in`` through buffers, inverters and delay
+       cells, and requires exactly two flops, both clocked from ``core_clk``
+       through the core clock mux, with the polarity restored.
+     - ``make pass-check``, run by ``make signoff``; ``make
+       pass-check-damaged`` shows it failing on a third register, a crossed
+       bit, a skipped stage, a foreign clock and an inverted bit.
+   * - 18
+     - The lane 3 stop-seen mutant survives the bench. With the stop-seen
+       term of the lane write side stuck at 1, a lane that stopped by itself
+       (overflow, lock loss) arms again at its next marker before it has seen
+       the stop request.
+     - low
+     - No design change. At the unit's own ports the mutant differs 7 cycles
+       after reset, so an equivalence proof of the unit alone fails and none
+       is kept. At the block's ports read control raises the stop request
+       within about 5 lane cycles of such a stop, and the words written in
+       between are drained and never read. A simulation of the block with the
+       mutant in lane 3, made to overflow just before its marker, wrote 2
+       extra words and left every port and every ``LANE_STATUS`` read
+       unchanged. No proof at block level was made, so the survivor stays
+       listed.
+     - ``test=skew`` now lets the spare overflow alone and checks that it
+       leaves and rejoins with no realign and no lost word. The mutant passes
+       it.
+   * - 19
+     - The sign-off's ``clock_skew_ns`` reads 320 ps against the 80 ps skew
+       target, while the clock tree report gives at most 49 ps a tree.
+     - low
+     - No design change. The sign-off figure is the spread of ``scan_clk`` in
+       shift across all seven trees, which share no path in shift. The target
+       applies to each tree, so the tree report is the figure held against it
+       (floorplan note, section Sign-off's skew figure). The port paths that
+       see the spread in shift are covered by shift-mode hold repair.
+     - ``make report-clock-tree``; the sign-off's hold checks in shift.
 
 Lesser points
 -------------

@@ -64,8 +64,12 @@ corner, LVT, RVT and SLVT).
 
 The scan swap replaces all 12,911 plain flops by SDFH flops before the core is
 sized, which adds 0.073 um2 a flop (941 um2) and 404 shared tie cells. The core
-is then sized at 50% utilization of cells and macros with a 2:1 aspect ratio,
-long edges north and south.
+was sized at 50% utilization of cells and macros with a 2:1 aspect ratio,
+long edges north and south. The table gives that first sizing. The netlist of
+the first routed pass, with 13,233 scan flops, came to a core of 235.926 x
+117.720 um in a die of 240.006 x 122.003 um, and that outline was frozen with
+the RTL. The flow now sets ``DIE_AREA`` and ``CORE_AREA`` to it, and the
+floorplan check fails on any other outline, in the database or in the settings.
 
 .. list-table::
    :header-rows: 1
@@ -230,6 +234,39 @@ routes. Before the tree is built the flow does three things.
 Hold repair after the tree may use the HB delay cells. Every ``pass_in`` and
 ``rx_data`` bit needs 40 to 60 ps of hold delay at FF, because its minimum input
 delay is 0 against the mean clock arrival. In BUFx2 that took five cells a bit.
+
+Shift mode
+~~~~~~~~~~
+
+In shift every tree hangs from ``scan_clk`` through its mux, so the seven trees
+act as one clock. In route 1 its register arrivals spread from 179 ps (apb and
+lane trees) to 499 ps (core tree) at SS. No chain crosses a tree and the
+functional D inputs capture nothing in shift, so the spread shows only at the
+ports, whose budgets count from the mean arrival over all registers. The scan
+inputs of the core chains reach a late first flop and miss hold, and the
+outputs of the apb and lane trees leave early and miss output hold.
+
+We fix this with delay cells on those port paths, not in the trees. Right
+after the tree the flow loads the shift constraints in a session of its own,
+repairs hold and writes the database back, so that routing sees the new cells,
+and a second session reports func setup and hold on the result. Balancing the
+trees instead would hold the ``scan_clk`` side of six muxes back by 150 to 200
+ps, tracking the core tree across corners, and would put those cells on the
+clock path of every shift cycle. The repair adds a few dozen delay cells on
+paths that have nanoseconds of setup in shift.
+
+Sign-off's skew figure
+~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off's ``clock_skew_ns`` is the largest spread of register clock
+arrivals of one clock in any mode and corner. In route 1 that is ``scan_clk``
+in shift at SS, 320 ps across all seven trees, while the largest spread in func
+is the core tree's 43 ps over its registers at SS. The specification's skew
+target applies to each tree, between the registers and SRAM clock pins that it
+clocks, so our clock tree report (``make report-clock-tree``) gives it per tree
+with the SRAM pins counted, and that is the figure held against 80 ps. The
+spread between trees in shift has no path of its own and is covered by the
+shift-mode hold checks at the ports.
 
 Power grid
 ----------

@@ -73,7 +73,8 @@ domain unless the table says otherwise, and every output comes from a register.
      - 4
      - core_clk
      - proposed epoch, one more than the last proposed epoch, skipping the
-       current epoch
+       current epoch. The last proposed epoch is kept through a core reset and
+       is 0 after a reset of the whole block.
    * - ``fov_req_map``
      - out
      - 12
@@ -184,6 +185,17 @@ domain unless the table says otherwise, and every output comes from a register.
      - 16
      - scan_clk
      - chain outputs, 0 in the RTL before stitching
+
+Failover sideband
+-----------------
+
+The far end must accept a request whose epoch is any epoch other than its
+current one. After a reset of the whole block it must not commit a request that
+it received before that reset. The block no longer knows which epochs it
+withdrew, so its next request can carry one of them with another map. The
+specification defines a reset of the whole block in section Minimum reset
+length. A core reset alone needs no such rule, because the block keeps the last
+proposed epoch through it.
 
 APB access
 ----------

@@ -403,11 +403,16 @@ The controller runs on ``core_clk`` and drives the ``fov_`` request.
 - The request carries a new epoch and the new map, in which the spare takes the
   vacated lane's logical field. The new epoch is one more than the last
   requested epoch (4 bits, wrapping), skipping the current epoch. The last
-  requested epoch is kept in a register that a core reset does not clear, so an
-  epoch that was withdrawn while the far end may still commit it is never used
-  again with another map. A late commit of a withdrawn request then shows an
-  unknown epoch, and the crossbar resyncs. The far end accepts any epoch other
-  than its current one.
+  requested epoch is kept in a register that a core reset alone does not
+  clear, so an epoch that was withdrawn while the far end may still commit it
+  is never used again with another map. A late commit of a withdrawn request
+  then shows an unknown epoch, and the crossbar resyncs. The far end accepts
+  any epoch other than its current one.
+- A reset of the whole block (section Minimum reset length) clears the last
+  requested epoch to 0, so the first request after power-up carries epoch 1,
+  or 2 when the current epoch is 1. The block then no longer knows which
+  epochs it withdrew. After such a reset the far end must not commit a request
+  that it received before the reset. A core reset alone needs no such rule.
 - The crossbar is armed with the same epoch and map in the same cycle, so a
   marker that overtakes the acknowledge still commits.
 - ``fov_req_valid`` stays high, with epoch and map unchanged, until both the
@@ -511,6 +516,18 @@ Partners see the flag low for longer than that, which covers their three edges.
      - 8 lane cycles, 9.64 ns (specified as 10 ns)
    * - ``apb_rst_n``
      - 8 apb cycles, 40 ns
+
+A reset of the whole block, as at power-up, holds ``core_rst_n`` and
+``apb_rst_n`` low together for at least 40 ns and may release them in either
+order. It clears the last requested failover epoch, which a core reset alone
+keeps. The clear is made while the core functional reset is applied and the
+core's synchronized copy of ``apb_up`` is low. That reset asserts 32 core
+cycles (30.1 ns) after ``core_rst_n`` falls and ends 34 core cycles after it
+rises. The copy falls 2 to 3 core cycles after ``apb_rst_n`` falls and rises 25
+to 33 ns after ``apb_rst_n`` rises, so an overlap of 40 ns leaves margin in
+both orders of release. An apb reset that is low at any time from 2 ns before
+``core_rst_n`` falls until 32 ns after it rises may clear the epoch as well, and
+the far end must treat it as a reset of the whole block.
 
 What a reset of one domain does
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -633,9 +650,11 @@ Floorplan
 The floorplan follows the data flow. It is given with its derived sizes in the
 floorplan note, and summarized here.
 
-- Outline 2:1 with the long edges north and south, sized at 50% utilization of
-  cells and macros after the scan swap: core 232.9 x 116.1 um, die 237.0 x
-  120.5 um.
+- Outline 2:1 with the long edges north and south, fixed at RTL freeze: die
+  240.006 x 122.003 um (29,281 um2), core 235.926 x 117.720 um (27,773 um2)
+  from (2.052, 2.160). That is the outline that 50% utilization of cells and
+  macros after the scan swap gave the frozen netlist in the first routed pass.
+  The flow sets it explicitly and the floorplan check holds it.
 - Lane band along the south edge: five tiles in lane order west to east, each
   with the lane's front end and write side under its pins, the RAM pair above
   (R180 and MX, pin edges facing a shared channel) and the read-data capture
@@ -706,3 +725,12 @@ Implementation targets
      - at most 35%
    * - Static IR drop per rail
      - at most 3%
+
+RTL freeze
+----------
+
+The RTL is frozen from this version of the specification on. The first change
+after the freeze answers the review finding that the first failover request
+after power-up carries an unknown epoch (Spree-LHM design review, section After
+the RTL freeze). A reset of the whole block now clears the last requested
+epoch.

@@ -31,9 +31,10 @@ export SYNTH_HIERARCHICAL      = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 
 # FLOORPLAN
-export CORE_UTILIZATION  = 50
-export CORE_ASPECT_RATIO = 0.5
-export CORE_MARGIN       = 2
+# The outline is frozen: the die that 50% starting utilization at a 2:1 aspect gave the frozen netlist, with a
+# 2 um margin rounded to the site and row grid.
+export DIE_AREA  = 0 0 240.006 122.003
+export CORE_AREA = 2.052 2.16 237.978 119.88
 export FOOTPRINT_TCL       = $(FLOW_SCRIPTS)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros.tcl
 export POST_MACRO_PLACE_TCL = $(FLOW_SCRIPTS)/regions.tcl
@@ -48,13 +49,18 @@ export DONT_BUFFER_PORTS        = 0
 export HOLD_SLACK_MARGIN        = 10
 export SETUP_SLACK_MARGIN       = 0
 export TNS_END_PERCENT          = 100
+
+# Route 1 read slews up to 31% above the global-route estimate on long nets, so every buffering pass aims 25% under
+# the limit and the ECO stage mends the rest on extracted wires.
+export SLEW_MARGIN              = 25
 export POST_RESIZE_TCL          = $(FLOW_SCRIPTS)/place_repair.tcl
 
 # The detailed placement improver moves cells out of their fences, so it stays off.
 export ENABLE_DPO               = 0
 
-# SCAN ENABLE
-# The flow times the scan inputs too, so hold repair covers the shift paths (see constraints/func.sdc).
+# SCAN CONTROLS
+# The flow leaves scan_en, scan_mode and scan_clk free, so hold repair covers the shift paths and the three nets
+# get buffered (see constraints/func.sdc).
 export FLOW_SCAN_EN_FREE = 1
 
 # CLOCK TREE

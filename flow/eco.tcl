@@ -16,55 +16,115 @@ read_db $::env(ECO_INPUT)
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
+set mode $::env(ECO_MODE)
+set spef $::env(ECO_SPEF)
 
 # PARASITICS
-# One extraction model serves both corners, as in sign-off; each corner reads it back by name.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-set spef [file rootname $::env(ECO_OUTPUT)].eco.spef
-write_spef $spef
+# Extraction drops the router's patches from the database, so the measuring session extracts and writes nothing
+# back, and the repairing session reads the database fresh with that SPEF.
+if {$::env(ECO_PHASE) eq "measure" && $::env(ECO_EXTRACT)} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $spef
+}
 read_spef -corner slow $spef
 read_spef -corner fast $spef
 
 # The timer's own unit is the second.
 proc slack_summary {label} {
-  set line [format "%-8s setup %8.1f ps  tns %9.1f ps  hold %8.1f ps" $label \
-    [expr {1e12 * [sta::worst_slack_cmd max]}] [expr {1e12 * [sta::total_negative_slack_cmd max]}] \
-    [expr {1e12 * [sta::worst_slack_cmd min]}]]
+  set line [format "%-8s %-5s setup %8.1f ps  tns %9.1f ps  hold %8.1f ps  tns %9.1f ps  slew misses %d" $label \
+    $::mode [expr {1e12 * [sta::worst_slack_cmd max]}] [expr {1e12 * [sta::total_negative_slack_cmd max]}] \
+    [expr {1e12 * [sta::worst_slack_cmd min]}] [expr {1e12 * [sta::total_negative_slack_cmd min]}] \
+    [sta::max_slew_violation_count]]
   puts $line
   return $line
 }
 
-file mkdir [file dirname $::env(ECO_REPORT)]
-set report [open $::env(ECO_REPORT) w]
-puts $report [slack_summary before]
-
-# REPAIR
-# Only endpoints that miss after extraction are patched. Fillers come out so that new buffers find room,
-# and the nets whose pins changed are routed again from their old guides.
+set report [open $::env(ECO_REPORT) a]
 set setup_miss [expr {[sta::worst_slack_cmd max] < 0}]
 set hold_miss [expr {[sta::worst_slack_cmd min] < 0}]
-if {$setup_miss || $hold_miss} {
-  remove_fillers
-  global_route -start_incremental
-  if {$hold_miss} {
-    repair_timing -hold -hold_margin 5 -verbose
-  }
-  if {$setup_miss} {
-    repair_timing -setup -skip_last_gasp -verbose
-  }
-  detailed_placement
-  global_route -end_incremental
-  global_connect
-  detailed_route -output_drc [file dirname $::env(ECO_REPORT)]/eco_drc.rpt -verbose 1
-  filler_placement {FILLERxp5_ASAP7_75t_* DECAPx*_ASAP7_75t_*}
-  global_connect
-  puts $report "repair: setup $setup_miss, hold $hold_miss"
-  write_db $::env(ECO_OUTPUT)
-} else {
-  # Extraction drops the router's patches from the database, so an unchanged design is passed on as routed.
-  puts $report "nothing to repair"
-  file copy -force $::env(ECO_INPUT) $::env(ECO_OUTPUT)
+set slew_miss [expr {[sta::max_slew_violation_count] > 0}]
+
+if {$::env(ECO_PHASE) eq "measure"} {
+  puts $report [slack_summary measured]
+  close $report
+  set decision [open $::env(ECO_DECISION) w]
+  puts $decision [expr {$setup_miss || $hold_miss || $slew_miss ? "repair" : "clean"}]
+  close $decision
+  report_checks -path_delay min -group_path_count 20 -format end > [file rootname $spef]_${mode}_hold_ends.txt
+  report_check_types -max_slew -violators > [file rootname $spef]_${mode}_slew.txt
+  exit
 }
+
+# REPAIR
+# Fillers come out so that new buffers find room. Cells that were there before are locked around legalization, so
+# only new and resized cells move, and the nets whose pins changed are routed again.
+remove_fillers
+set before [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -start_incremental
+if {$slew_miss} {
+  repair_design -slew_margin 10 -verbose
+}
+if {$hold_miss} {
+  repair_timing -hold -hold_margin 5 -verbose
+}
+if {$setup_miss} {
+  repair_timing -setup -skip_last_gasp -verbose
+}
+
+set locked {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName] &&
+      [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+source $::env(FLOW_SCRIPTS)/fence_adopt.tcl
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+set changed_nets [dict create]
+set changed_cells 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    continue
+  }
+  incr changed_cells
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set changed_nets [$net getName] $net
+    }
+  }
+}
+dict for {name net} $changed_nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts $report [format "repair   %-5s %d cells new, resized or moved; %d nets routed again" $mode $changed_cells \
+  [dict size $changed_nets]]
+
+global_route -end_incremental
+detailed_route -output_drc [file rootname $::env(ECO_OUTPUT)]_drc.rpt -droute_end_iter 64 -verbose 1
+filler_placement {FILLER*_ASAP7_75t_* DECAPx*_ASAP7_75t_*}
+global_connect
+check_placement
+
 close $report
+write_db $::env(ECO_OUTPUT)

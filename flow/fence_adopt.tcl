@@ -35,18 +35,61 @@ proc adopt_into_fences {} {
     if {[$inst getGroup] ne "NULL" || [[$inst getMaster] getType] ne "CORE" || ![$inst isPlaced]} {
       continue
     }
-    lassign [$inst getLocation] x y
+    set box [$inst getBBox]
+    set home ""
     foreach fence $fences {
       lassign $fence group x0 y0 x1 y1
-      if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
-        if {$room($group) >= [cell_area $inst]} {
-          $group addInst $inst
-          set room($group) [expr {$room($group) - [cell_area $inst]}]
-          incr adopted
-        } else {
-          incr left
-        }
+      if {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMin] >= $y0 && [$box yMax] <= $y1} {
+        set home $group
         break
+      }
+    }
+
+    # A cell in the gap beside a fence joins the fence that holds most of the cells it connects to, when that fence
+    # is within 3 um. The lane tiles' port buffers sit in the 0.54 um gaps, which the tree and hold repair fill.
+    if {$home eq ""} {
+      set votes [dict create]
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 16} {
+          continue
+        }
+        foreach other [$net getITerms] {
+          set group [[$other getInst] getGroup]
+          if {$group ne "NULL" && [$group getRegion] ne "NULL"} {
+            dict incr votes $group
+          }
+        }
+      }
+      set best 0
+      dict for {group count} $votes {
+        if {$count > $best} {
+          set best $count
+          set home $group
+        }
+      }
+      if {$home ne ""} {
+        set near 0
+        foreach fence $fences {
+          lassign $fence group x0 y0 x1 y1
+          if {$group eq $home && [$box xMax] >= $x0 - 3000 && [$box xMin] <= $x1 + 3000 &&
+              [$box yMax] >= $y0 - 3000 && [$box yMin] <= $y1 + 3000} {
+            set near 1
+          }
+        }
+        if {!$near || ![info exists room($home)]} {
+          set home ""
+        }
+      }
+    }
+
+    if {$home ne ""} {
+      if {$room($home) >= [cell_area $inst]} {
+        $home addInst $inst
+        set room($home) [expr {$room($home) - [cell_area $inst]}]
+        incr adopted
+      } else {
+        incr left
       }
     }
   }

@@ -1,5 +1,5 @@
 FLOW_HOME    ?= /opt/orfs/flow
-FLOW_BUILD   := $(abspath build/flow)
+FLOW_BUILD   ?= $(abspath $(BUILD)/flow)
 FLOW_THREADS ?= 8
 FLOW_CONFIG  := $(abspath flow/config.mk)
 FLOW_RESULTS := $(FLOW_BUILD)/results/asap7/spree_lhm/base
@@ -22,10 +22,11 @@ FLOW_SYNTH_INPUTS     = $(FLOW_STAMPS)/settings.txt $(sort $(wildcard rtl/*.v)) 
 FLOW_FLOORPLAN_INPUTS = $(FLOW_STAMPS)/synth.hash flow/plan.tcl flow/pins.tcl flow/macros.tcl flow/regions.tcl \
 	flow/pdn.tcl
 FLOW_PLACE_INPUTS     = $(FLOW_STAMPS)/floorplan.hash flow/place_repair.tcl
-FLOW_CTS_INPUTS       = $(FLOW_STAMPS)/place.hash flow/pre_cts.tcl flow/scan_stitch.tcl flow/fence_adopt.tcl flow/post_cts.tcl
+FLOW_CTS_INPUTS       = $(FLOW_STAMPS)/place.hash flow/pre_cts.tcl flow/scan_stitch.tcl flow/fence_adopt.tcl flow/post_cts.tcl \
+	flow/shift_hold.tcl constraints/shift.sdc
 FLOW_GRT_INPUTS       = $(FLOW_STAMPS)/cts.hash flow/fence_adopt.tcl
 FLOW_ROUTE_INPUTS     = $(FLOW_STAMPS)/grt.hash
-FLOW_ECO_INPUTS       = $(FLOW_STAMPS)/route.hash flow/eco.tcl
+FLOW_ECO_INPUTS       = $(FLOW_STAMPS)/route.hash flow/eco.sh flow/eco.tcl flow/fence_adopt.tcl constraints/func.sdc constraints/shift.sdc
 FLOW_FINISH_INPUTS    = $(FLOW_STAMPS)/eco.hash flow/final_rc.tcl
 
 # The settings that flow.mk passes on the command line count as synthesis inputs too.
@@ -38,13 +39,25 @@ $(FLOW_STAMPS)/settings.txt: FLOW_FORCE
 FLOW_SCAN_SWAP = && cp $(FLOW_RESULTS)/1_synth.odb $(FLOW_RESULTS)/1_synth_plain.odb && \
 	env SCAN_ODB=$(FLOW_RESULTS)/1_synth.odb $(FLOW_OPENROAD) -log $(FLOW_BUILD)/logs/scan_swap.log flow/scan_swap.tcl
 
-# The routed database is kept as 5_routed.odb; the ECO stage reads it and writes 5_route.odb, which the
-# finishing stage reads, even when the ECO has nothing to fix.
+# Shift-mode hold repair on the built trees, in a session of its own with the shift constraints, then a look at
+# func setup and hold on the result. The report of both is reports/cts_modes.txt.
+FLOW_MODE_ENV = env PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 PLATFORM_LIBS=$(FLOW_HOME)/platforms/asap7/lib/NLDM \
+	FLOW_SCRIPTS=$(abspath flow) SHIFT_INPUT=$(FLOW_RESULTS)/4_cts.odb SHIFT_OUTPUT=$(FLOW_RESULTS)/4_cts.odb \
+	SHIFT_REPORT=$(FLOW_BUILD)/reports/cts_modes.txt
+FLOW_SHIFT_HOLD = && rm -f $(FLOW_BUILD)/reports/cts_modes.txt && \
+	$(FLOW_MODE_ENV) SHIFT_SDC=constraints/shift.sdc SHIFT_MODE=shift SHIFT_REPAIR=1 \
+	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/logs/cts_shift.log flow/shift_hold.tcl && \
+	$(FLOW_MODE_ENV) SHIFT_SDC=constraints/func.sdc SHIFT_MODE=func SHIFT_REPAIR=0 FLOW_SCAN_EN_FREE=1 \
+	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/logs/cts_func.log flow/shift_hold.tcl && \
+	cat $(FLOW_BUILD)/reports/cts_modes.txt
+
+# The routed database is kept as 5_routed.odb. The ECO stage (flow/eco.sh) times func and shift on extracted
+# wires, as sign-off does, repairs a mode only where it misses and writes 5_route.odb, which the finishing stage
+# reads.
 FLOW_ROUTED_COPY = && cp $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_RESULTS)/5_routed.odb
-FLOW_ECO_RUN = && env PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 PLATFORM_LIBS=$(FLOW_HOME)/platforms/asap7/lib/NLDM \
-	ECO_INPUT=$(FLOW_RESULTS)/5_routed.odb ECO_OUTPUT=$(FLOW_RESULTS)/5_route.odb ECO_SDC=constraints/func.sdc \
-	ECO_REPORT=$(FLOW_BUILD)/reports/eco.txt FLOW_SCAN_EN_FREE=1 \
-	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/logs/eco.log flow/eco.tcl
+FLOW_ECO_RUN = && mkdir -p $(FLOW_BUILD)/reports && env PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	PLATFORM_LIBS=$(FLOW_HOME)/platforms/asap7/lib/NLDM FLOW_SCRIPTS=$(abspath flow) FLOW_THREADS=$(FLOW_THREADS) \
+	flow/eco.sh $(FLOW_RESULTS) $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports/eco.txt
 
 # Each stage reruns only when the hash of its inputs' content differs from its stamp, so dates never matter.
 # A stage's stamp is an input of the next one.
@@ -64,7 +77,7 @@ endef
 $(eval $(call flow_stage,synth,$(FLOW_SYNTH_INPUTS),$(FLOW_RESULTS)/1_synth.odb,do-yosys-canonicalize do-yosys do-1_synth,$(FLOW_SCAN_SWAP)))
 $(eval $(call flow_stage,floorplan,$(FLOW_FLOORPLAN_INPUTS),$(FLOW_RESULTS)/2_floorplan.odb,do-floorplan))
 $(eval $(call flow_stage,place,$(FLOW_PLACE_INPUTS),$(FLOW_RESULTS)/3_place.odb,do-place))
-$(eval $(call flow_stage,cts,$(FLOW_CTS_INPUTS),$(FLOW_RESULTS)/4_cts.odb,do-cts))
+$(eval $(call flow_stage,cts,$(FLOW_CTS_INPUTS),$(FLOW_RESULTS)/4_cts.odb,do-cts,$(FLOW_SHIFT_HOLD)))
 $(eval $(call flow_stage,grt,$(FLOW_GRT_INPUTS),$(FLOW_RESULTS)/5_1_grt.odb,do-5_1_grt))
 $(eval $(call flow_stage,route,$(FLOW_ROUTE_INPUTS),$(FLOW_RESULTS)/5_routed.odb,do-5_2_route do-5_3_fillcell,$(FLOW_ROUTED_COPY)))
 $(eval $(call flow_stage,eco,$(FLOW_ECO_INPUTS),$(FLOW_RESULTS)/5_route.odb,do-5_route.sdc,$(FLOW_ECO_RUN)))
@@ -106,12 +119,17 @@ flow-check: flow-place
 check-floorplan: flow-place
 	$(FLOORPLAN_CHECK_ENV) openroad -no_init -exit scripts/check_floorplan.tcl
 
-# A copy with one lane RAM turned and one FEC pin moved to the south edge must fail the floorplan check.
+# A copy with one lane RAM turned, one FEC pin moved to the south edge and the die widened must fail the floorplan
+# check on each of the three.
 check-floorplan-damaged: flow-place
 	@mkdir -p $(FLOW_BUILD)/damaged
 	env CHECK_ODB=$(FLOW_PLACED) DAMAGED_ODB=$(FLOW_BUILD)/damaged/3_place.odb openroad -no_init -exit flow/damage.tcl
 	! env CHECK_ODB=$(FLOW_BUILD)/damaged/3_place.odb CHECK_FLOORPLAN_ODB=$(FLOW_RESULTS)/2_floorplan.odb \
-	  CHECK_CONFIG=flow/config.mk openroad -no_init -exit scripts/check_floorplan.tcl
+	  CHECK_CONFIG=flow/config.mk openroad -no_init -exit scripts/check_floorplan.tcl > $(FLOW_BUILD)/damaged/check.txt
+	@for item in 'FAIL: .*lane 2' 'FAIL: .*fec_data' 'FAIL: die '; do \
+	  grep -qE "$$item" $(FLOW_BUILD)/damaged/check.txt || { echo "damaged floorplan: no '$$item' line"; \
+	  cat $(FLOW_BUILD)/damaged/check.txt; exit 1; }; done
+	@grep '^FAIL' $(FLOW_BUILD)/damaged/check.txt
 
 ci-flow: flow-check check-floorplan check-floorplan-damaged
 	signoff run signoff/spree_lhm.toml --early $(FLOW_PLACED) --out build/signoff_early

@@ -144,6 +144,7 @@ foreach clock {rx_clk_0 rx_clk_1 rx_clk_2 rx_clk_3 rx_clk_4 apb_clk} {
 # Each flop's scan input leaves its placeholder tie and takes the previous flop's QN. scan_out is driven by a
 # buffer beside the last flop, in the last flop's fence, so the functional net keeps its single load.
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
+set core [$block getCoreArea]
 set chain_list [open $::env(RESULTS_DIR)/scan_chains.txt w]
 set index 0
 set stitched 0
@@ -151,7 +152,17 @@ foreach chain $chains {
   lassign $chain clock insts
   set order [settle_end [chain_order $insts $column_width]]
 
-  set previous [[$block findBTerm "scan_in\[$index\]"] getNet]
+  # The chain's first SI is fed through an input buffer at the pin, because the floorplan's port buffering ran
+  # while scan_in had no load.
+  set in_term [$block findBTerm "scan_in\[$index\]"]
+  set in_buffer [odb::dbInst_create $block $buffer_master scan_in_buffer_$index]
+  [$in_buffer findITerm A] connect [$in_term getNet]
+  set previous [odb::dbNet_create $block scan_in_net_$index]
+  [$in_buffer findITerm Y] connect $previous
+  set pin_box [$in_term getBBox]
+  $in_buffer setLocation [expr {max([$pin_box xMin], [$core xMin])}] [expr {min(max([$pin_box yMin], [$core yMin]), [$core yMax] - 270)}]
+  $in_buffer setPlacementStatus PLACED
+
   foreach inst $order {
     set scan_input [$inst findITerm SI]
     $scan_input disconnect

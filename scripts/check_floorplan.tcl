@@ -225,6 +225,32 @@ foreach line [split [read $config] \n] {
   }
 }
 close $config
+# FROZEN OUTLINE
+# Die and core as frozen at RTL freeze, in the database and in the flow's settings alike.
+set frozen_die {0 0 240.006 122.003}
+set frozen_core {2.052 2.16 237.978 119.88}
+proc box_um {box} {
+  return [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+}
+proc same_box {a b} {
+  if {[llength $a] != 4 || [llength $b] != 4} {
+    return 0
+  }
+  foreach x $a y $b {
+    if {![string is double -strict $x] || ![string is double -strict $y] || abs($x - $y) > 0.0005} {
+      return 0
+    }
+  }
+  return 1
+}
+set die_setting [expr {[dict exists $settings DIE_AREA] ? [dict get $settings DIE_AREA] : "unset"}]
+set core_setting [expr {[dict exists $settings CORE_AREA] ? [dict get $settings CORE_AREA] : "unset"}]
+judge [expr {[same_box [box_um $die] $frozen_die] && [same_box $die_setting $frozen_die]}] \
+  "die [box_um $die], setting $die_setting (frozen $frozen_die)"
+judge [expr {[same_box [box_um $core] $frozen_core] && [same_box $core_setting $frozen_core]}] \
+  "core [box_um $core], setting $core_setting (frozen $frozen_core)"
+judge [expr {![dict exists $settings CORE_UTILIZATION]}] "core not sized by CORE_UTILIZATION"
+
 set layer_number {M1 1 M2 2 M3 3 M4 4 M5 5 M6 6 M7 7 M8 8 M9 9}
 set top [expr {[dict exists $settings MAX_ROUTING_LAYER] ? [dict get $settings MAX_ROUTING_LAYER] : "unset"}]
 set bottom [expr {[dict exists $settings MIN_ROUTING_LAYER] ? [dict get $settings MIN_ROUTING_LAYER] : "unset"}]

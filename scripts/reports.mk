@@ -9,7 +9,7 @@ REPORT_OPENROAD = openroad -no_init -exit -threads 1
 REPORT_ENV = env FLOW_HOME=$(FLOW_HOME) REPORT_ODB=$(abspath $(REPORT_ODB)) REPORT_SCRATCH=$(abspath $(REPORTS_DIR)) \
 	REPORT_SPEF_SLOW='$(REPORT_SPEF_SLOW)' REPORT_SPEF_FAST='$(REPORT_SPEF_FAST)'
 
-.PHONY: reports report-gray report-clock-tree report-cells reports-damaged
+.PHONY: reports report-gray report-clock-tree report-cells report-worst-setup reports-damaged
 
 reports: report-gray report-clock-tree report-cells
 
@@ -28,6 +28,12 @@ report-gray:
 
 report-clock-tree:
 	$(call report_corners,clock_tree_report)
+
+# Ten worst func setup endpoints at SS, by start and end unit, for the run records.
+report-worst-setup:
+	@mkdir -p $(REPORTS_DIR)
+	@$(REPORT_ENV) REPORT_CORNER=slow $(REPORT_OPENROAD) scripts/worst_setup.tcl > $(REPORTS_DIR)/worst_setup.txt 2>&1; \
+	status=$$?; grep -A10 '^rank' $(REPORTS_DIR)/worst_setup.txt; exit $$status
 
 report-cells:
 	@mkdir -p $(REPORTS_DIR)

@@ -16,6 +16,7 @@ $(CHECK_SIM)/reset_x.vvp: $(RTL) $(MACRO_MODELS) $(CELL_MODELS) tb/reset_x_tb.v
 
 xcheck: $(CHECK_SIM)/reset_x.vvp
 	set -o pipefail; timeout 300 vvp -n $< | tee $(CHECK_SIM)/xcheck.log
+	grep -q '^XCHECK failover request at' $(CHECK_SIM)/xcheck.log
 	grep -q '^XCHECK PASS' $(CHECK_SIM)/xcheck.log
 
 # Each run leaves one reset pin high and must end in $$fatal (exit 1) after
