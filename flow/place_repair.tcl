@@ -6,3 +6,9 @@ repair_timing -setup -skip_last_gasp -repair_tns 10 -verbose
 # SUPPLY
 # Buffers added since the power grid was built join the supply nets here.
 global_connect
+
+# FENCE MEMBERS
+# Buffers from the repair belong to no fence. One inside a lane tile's fence finds no free site within the
+# legalizer's reach, so it joins the fence first, as after the tree.
+source $::env(FLOW_SCRIPTS)/fence_adopt.tcl
+adopt_into_fences
