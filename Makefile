@@ -2,7 +2,7 @@ SHELL := /bin/bash
 BUILD ?= build
 THREADS ?= 4
 SIGNOFF_THREADS ?= 8
-OWN_CHECKS = report-gray report-clock-tree report-cells report-worst-setup scan-sim xcheck pass-check
+OWN_CHECKS = report-gray report-clock-tree report-cells report-worst-setup scan-sim xcheck pass-check handoff
 
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 MACRO_MODELS := rtl/macros/fakeregfile_64x64.v rtl/macros/fakeram_256x64.v
@@ -57,3 +57,4 @@ clean:
 -include scripts/reports.mk
 -include tb/checks.mk
 -include scripts/pass_through.mk
+-include flow/handoff.mk

@@ -1,0 +1,126 @@
+# CLOCKS
+create_clock -name core_clk -period 941 [get_ports core_clk]
+set_clock_uncertainty -setup 30 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+foreach lane {0 1 2 3 4} {
+  create_clock -name rx_clk_$lane -period 1204.5 [get_ports rx_clk_$lane]
+  set_clock_uncertainty -setup 36 [get_clocks rx_clk_$lane]
+  set_clock_uncertainty -hold 8 [get_clocks rx_clk_$lane]
+}
+
+create_clock -name apb_clk -period 5000 [get_ports apb_clk]
+set_clock_uncertainty -setup 150 [get_clocks apb_clk]
+set_clock_uncertainty -hold 8 [get_clocks apb_clk]
+
+# The block is routed, so its trees are propagated from the clock pins.
+set_propagated_clock [all_clocks]
+
+# MODE
+# Functional mode holds the scan controls and the idle scan clock low, so the clock muxes pass the functional clocks.
+set_case_analysis 0 [get_ports scan_mode]
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports scan_clk]
+
+# LOADS
+set_load 4 [all_outputs]
+
+# DERATES
+# The SRAM views are typical only, so they carry twice the margin of the cells.
+set_timing_derate -cell_delay -net_delay -early 0.95
+set_timing_derate -cell_delay -net_delay -late 1.05
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x64]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x64]
+
+# PORT BUDGETS
+# A budget counts from the clock's arrival at one register near the mean of its tree. clock_arrival holds that
+# register's late and early arrival (ps) at the corner that this file was written for. Inputs leave at the late
+# arrival for -max and the early one for -min. Outputs are captured at the same arrivals, which is what a
+# reference pin on that register gives once the derates on the shared tree are credited back.
+proc port_budget {command clock budget ports} {
+  set late $::clock_arrival($clock,late)
+  set early $::clock_arrival($clock,early)
+  if {$command eq "set_input_delay"} {
+    set_input_delay -clock $clock -max [expr {$budget + $late}] $ports
+    set_input_delay -clock $clock -min $early $ports
+  } else {
+    set_output_delay -clock $clock -max [expr {$budget - $late}] $ports
+    set_output_delay -clock $clock -min [expr {-$early}] $ports
+  }
+}
+
+# LANE INPUTS
+foreach lane {0 1 2 3 4} {
+  port_budget set_input_delay rx_clk_$lane 540 [get_ports [list rx_data_$lane* rx_valid_$lane]]
+}
+
+# FEC AND FAILOVER
+port_budget set_output_delay core_clk 470 [get_ports fec_*]
+port_budget set_input_delay core_clk 520 [get_ports {fov_ack fov_far_*}]
+port_budget set_output_delay core_clk 520 [get_ports fov_req_*]
+
+# PASS-THROUGH
+port_budget set_input_delay core_clk 520 [get_ports pass_in*]
+port_budget set_output_delay core_clk 520 [get_ports pass_out*]
+
+# APB AND TELEMETRY
+port_budget set_input_delay apb_clk 2000 \
+  [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* telem_tdata* telem_tvalid telem_tlast}]
+port_budget set_output_delay apb_clk 2000 [get_ports {apb_prdata* apb_pready apb_pslverr telem_tready irq}]
+
+# SCAN PORTS
+# The chains stay wired in functional mode, so each chain's ports get 40% of its own clock's period outside.
+# Chains 0 to 9 are on core_clk, 10 to 14 on the lanes and 15 on apb_clk.
+foreach chain {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15} {
+  if {$chain < 10} {
+    set clock core_clk
+  } elseif {$chain < 15} {
+    set clock rx_clk_[expr {$chain - 10}]
+  } else {
+    set clock apb_clk
+  }
+  set budget [expr {0.4 * [get_property [get_clocks $clock] period]}]
+  port_budget set_input_delay $clock $budget [get_ports "scan_in\[$chain\]"]
+  port_budget set_output_delay $clock $budget [get_ports "scan_out\[$chain\]"]
+}
+
+# RESETS
+# Each reset pin is asserted asynchronously into its own two-flop synchronizer, and release is resynchronized there.
+# Bound the wire to the synchronizer like a crossing instead of timing it against a clock that the pin does not follow.
+port_budget set_input_delay core_clk 0 [get_ports core_rst_n]
+port_budget set_input_delay apb_clk 0 [get_ports apb_rst_n]
+foreach lane {0 1 2 3 4} {
+  port_budget set_input_delay rx_clk_$lane 0 [get_ports rx_rst_n_$lane]
+}
+set reset_ports [get_ports {core_rst_n rx_rst_n_* apb_rst_n}]
+set_max_delay 500 -ignore_clock_latency -from $reset_ports
+set_false_path -hold -from $reset_ports
+
+# SYNCHRONIZERS
+# Every Gray bus and level that crosses a domain enters the first stage (meta) of a two-flop synchronizer.
+# Bound each at the specified 500 ps in place of a timing against unrelated edges, so every bit of a Gray bus
+# lands within one destination cycle, and drop hold, which has no meaning between unrelated clocks.
+# Only paths from other clocks are bounded: the telemetry read side also resamples the core's own up flag,
+# and that path stays an ordinary one-cycle path.
+set sync_clock_pins [get_pins -hierarchical */meta*/CLK]
+foreach clock [all_clocks] {
+  set foreign {}
+  foreach pin $sync_clock_pins {
+    if {[get_name $clock] ni [lmap capture [get_property $pin clocks] {get_name $capture}]} {
+      lappend foreign [get_pins [regsub {/CLK$} [get_full_name $pin] /D]]
+    }
+  }
+  set_max_delay 500 -ignore_clock_latency -from $clock -to $foreign
+  set_false_path -hold -from $clock -to $foreign
+}
+
+# HELD DATA
+# Register request data and telemetry FIFO words (apb to core) and register answer data (core to apb) are held
+# for at least two destination cycles before their toggle or pointer is seen, so a 500 ps bound keeps them settled
+# with margin. Apart from the synchronizers above, these are the only paths between the two domains.
+set_max_delay 500 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
+set_max_delay 500 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]

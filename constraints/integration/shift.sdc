@@ -1,0 +1,60 @@
+# CLOCKS
+create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+set_clock_uncertainty -setup 150 [get_clocks scan_clk]
+set_clock_uncertainty -hold 8 [get_clocks scan_clk]
+
+# The block is routed, so its tree is propagated from the clock pin.
+set_propagated_clock [all_clocks]
+
+# MODE
+# Scan shift holds both controls high, so every clock mux passes scan_clk and every clock gate is open.
+# The functional clock pins rest low, as the muxes deselect them.
+set_case_analysis 1 [get_ports scan_mode]
+set_case_analysis 1 [get_ports scan_en]
+foreach port {core_clk rx_clk_0 rx_clk_1 rx_clk_2 rx_clk_3 rx_clk_4 apb_clk} {
+  set_case_analysis 0 [get_ports $port]
+}
+
+# LOADS
+set_load 4 [all_outputs]
+
+# DERATES
+# The SRAM views are typical only, so they carry twice the margin of the cells.
+set_timing_derate -cell_delay -net_delay -early 0.95
+set_timing_derate -cell_delay -net_delay -late 1.05
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x64]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x64]
+
+# PORTS
+# Every data port is timed against scan_clk, 40% of the period outside. The budget counts from the arrival of
+# scan_clk at one register near the mean of the tree, which clock_arrival holds (ps, late and early) for the corner
+# that this file was written for. Inputs leave and outputs are captured at the late arrival for -max and at the
+# early one for -min.
+set late $clock_arrival(scan_clk,late)
+set early $clock_arrival(scan_clk,early)
+set data_inputs [get_ports {rx_data_* rx_valid_* fov_ack fov_far_* pass_in* apb_psel apb_penable apb_pwrite apb_paddr*
+  apb_pwdata* telem_tdata* telem_tvalid telem_tlast scan_in*}]
+set_input_delay -clock scan_clk -max [expr {4000 + $late}] $data_inputs
+set_input_delay -clock scan_clk -min $early $data_inputs
+
+set data_outputs [get_ports {fec_* fov_req_* pass_out* apb_prdata* apb_pready apb_pslverr telem_tready irq scan_out*}]
+set_output_delay -clock scan_clk -max [expr {4000 - $late}] $data_outputs
+set_output_delay -clock scan_clk -min [expr {-$early}] $data_outputs
+
+# RESETS
+# Reset pins stay asynchronous in shift: each is bounded to its own synchronizer like a crossing.
+set reset_ports [get_ports {core_rst_n rx_rst_n_* apb_rst_n}]
+set_input_delay -clock scan_clk -max $late $reset_ports
+set_input_delay -clock scan_clk -min $early $reset_ports
+set_max_delay 500 -ignore_clock_latency -from $reset_ports
+set_false_path -hold -from $reset_ports
+
+# SCAN FLOP DATA INPUTS
+set scan_flops [get_cells -filter "ref_name =~ SDFH*" *]
+# scan_en is 1 in shift, and a scan flop's next state is (SE ? SI : D), so its D input captures nothing. The D pins'
+# checks are cut, setup and hold, so that the functional paths between the trees and from the data ports, which
+# no shift cycle uses, are not timed against scan_clk. The SI paths, the ports' own budgets into SI and out of the
+# chains, and every clock pin stay timed.
+set_false_path -to [get_pins -of_objects $scan_flops -filter "lib_pin_name == D"]

@@ -1,0 +1,613 @@
+Spree-LHM integration notes
+===========================
+
+Spree-LHM is the receive-side lane health and failover monitor of one 400G port
+fiber, delivered as one flat hard block in ASAP7 (top ``spree_lhm``, 12 SRAM
+macros, about 81,000 placed cells). These notes are for the team that places it
+in the chip. They give what the top must know at the block's edge: the outline
+and pins, the supply, the clocks and resets, the port budgets, the sideband
+rules and the scan access. The behaviour behind the ports is in the Spree-LHM
+specification and the Spree-LHM interface.
+
+Every figure names the run that made it. "Route 1" is the first routed block
+(commit b1e571e) with its full sign-off. "Hand-off trial" is ``make handoff``
+run on the route 1 database. The block is not signed off yet (section
+Status), and the release run replaces all of these figures.
+
+Hand-off views
+--------------
+
+``make handoff`` builds every view from the flow's results into
+``build/handoff`` and checks them. ``HANDOFF_RESULTS`` names another results
+folder. Each timing session loads one corner only, so no view mixes corners.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Files
+     - Made by
+   * - Layout
+     - ``gds/spree_lhm.gds``
+     - copy of the merged, signed-off GDS
+   * - Abstract
+     - ``lef/spree_lhm.lef``
+     - ``write_abstract_lef -bloat_occupied_layers``, M8 and M9 opened again
+       (section Outline and layers)
+   * - Timing models, functional mode
+     - ``lib/spree_lhm_func_SS.lib``, ``_TT``, ``_FF``
+     - ``write_timing_model``, one session a corner, sign-off SPEF, no
+       driving cell
+   * - Netlists
+     - ``netlist/spree_lhm.v``, ``netlist/spree_lhm.pg.v`` (with supply pins)
+     - ``write_verilog``, taps, fill and decaps left out
+   * - Parasitics
+     - ``spef/spree_lhm.spef``
+     - the sign-off's extraction. ASAP7 has one set of extraction rules, so the
+       sign-off's SS, TT and FF files are the same and one is handed over
+   * - Constraints
+     - ``sdc/spree_lhm_func_SS.sdc`` to ``sdc/spree_lhm_shift_FF.sdc``
+     - one for each mode and corner (section Constraints)
+   * - Reports
+     - ``reports/``
+     - the Gray bus report at both corners, the abstract read-back, the
+       netlist and SPEF check and the model checks
+   * - Manifest
+     - ``MANIFEST.txt``
+     - size and sha256 of every view, the commit and any local changes
+
+The flat netlist's names contain ``/``, so the SPEF is written with ``|`` as
+divider. With the hand-off netlist linked in OpenSTA it reads as it is, and the
+hand-off checks that it then annotates every net that drives a load. Read onto
+the routed database in OpenROAD instead, it needs the path divider set to
+``|`` while it is read (``sta::set_path_divider |``).
+
+Outline and layers
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value (route 1)
+   * - Outline (LEF ``SIZE``)
+     - 240.006 x 122.003 um, origin at the lower left corner
+   * - Core
+     - 235.926 x 117.720 um from (2.052, 2.160)
+   * - Orientation as built
+     - R0, with the pin edges below
+   * - Signal routing inside
+     - M2 to M7
+   * - Obstructions
+     - M1 to M7 over the outline, so the top routes nothing over the block on
+       those layers
+   * - M8 and M9
+     - only the supply straps, which are pins. The rest of both layers is open
+       to the top.
+
+The block keeps a 2 um halo around its own SRAMs and cuts its rows there. We
+ask the same of the top around the block: no cells within 2 um of the outline,
+so that every pin can leave its edge straight on its own layer.
+
+Pins
+----
+
+Pins sit on the outline, 0.4 um deep, centred on their layer's tracks and at
+least two tracks apart on one layer. Layers alternate along an edge. The east
+edge has no pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layers
+     - Pins, west to east or south to north (um along the edge)
+   * - North (1,073 pins)
+     - M5, M7
+     - ``fov_req_*`` 8.2 to 14.4, ``fov_ack`` and ``fov_far_*`` 14.7 to 20.9,
+       ``fec_data`` 21.2 to 199.8 with ``core_clk`` (120.0) and ``core_rst_n``
+       (120.6) at the middle, ``fec_valid`` and ``fec_epoch`` 200.1 to 201.3,
+       ``pass_in`` 203.7 to 236.9
+   * - South (1,175 pins)
+     - M5, M7
+     - lane 0 to 4, each under its tile: lane 0 12.1 to 42.9, lane 1 50.9 to
+       81.9, lane 2 89.9 to 120.7, lane 3 128.8 to 159.7, lane 4 167.7 to
+       198.5, with ``rx_clk_N`` in the middle of its lane (M7); then
+       ``pass_out`` 203.7 to 236.9
+   * - West (154 pins)
+     - M4, M6
+     - ``scan_clk``, ``scan_mode``, ``scan_en`` 12.1 to 13.2, ``scan_in``
+       13.8 to 22.3, ``scan_out`` 22.9 to 31.4, ``telem_*`` 32.0 to 51.2,
+       ``apb_rst_n`` and APB inputs 51.8 to 84.4 with ``apb_clk`` at 61.0,
+       ``apb_prdata``, ``apb_pready``, ``apb_pslverr`` 85.1 to 109.1, ``irq``
+       109.9
+   * - M8, M9
+     - M8, M9
+     - ``VDD`` and ``VSS`` (section Supply)
+
+``pass_in`` and ``pass_out`` lie on the same x span, 520 bits in 33.2 um, so the
+pass-through bus enters at the north edge and leaves at the south edge in line,
+and the top can continue it straight on both sides. The hand-off reads the abstract back against the routed database and
+fails on any pin whose edge or layer breaks these rules, on a missing or extra
+pin, and on a supply pin off M8 and M9. On the hand-off trial all 2,404 pins
+passed.
+
+Supply
+------
+
+The block has one supply, ``VDD`` and ``VSS``, and its grid runs from the M1
+rails up to M9. The block pins are the M9 straps, and the M8 straps under them
+are pins too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Straps a net
+     - Width, pitch (um)
+     - Position (um)
+   * - M9, vertical
+     - 11 ``VDD``, 11 ``VSS``
+     - 1.6, 21.6
+     - ``VDD`` at x = 8.452 + 21.6 k, ``VSS`` at x = 5.252 + 21.6 k, each
+       from y = 2.151 to 119.889
+   * - M8, horizontal
+     - 6 ``VDD``, 6 ``VSS``
+     - 1.6, 21.6
+     - ``VDD`` at y = 8.56 + 21.6 k, ``VSS`` at y = 5.36 + 21.6 k
+
+The top must feed every M9 strap, along its length, with the chip's bumps or
+its own M9 grid over the block. The block's static drop in the route 1
+sign-off was 2.39% (16.7 mV at 0.7 V, typical corner, sustained workload),
+computed with every M9 strap held ideal over its full length. The
+specification's limit of 3% covers the whole path from the chip's supply to
+the cells, so the block uses 80% of it and leaves 0.61% (4.3 mV) for the
+chip's own drop up to the M9 straps. M9 is thin (0.4 ohm a square in
+sign-off), so feed points far apart along a strap use that share quickly.
+
+Clocks
+------
+
+All clocks are asynchronous to each other. Each enters at its pin, passes a
+clock multiplexer that selects ``scan_clk`` in scan shift, and then its own
+tree. Insertion is the latest arrival at a register or SRAM clock pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Pin
+     - Period
+     - Insertion SS, skew SS (route 1)
+     - Insertion FF (route 1)
+     - Mean register arrival FF (sign-off, route 1)
+   * - ``core_clk``
+     - north, M7
+     - 941 ps (1.0625 GHz)
+     - 339.6 ps, 49.4 ps
+     - 218.1 ps
+     - 178 ps
+   * - ``rx_clk_0`` to ``rx_clk_4``
+     - south, M7, one a lane
+     - 1204.5 ps (830.08 MHz +/-100 ppm)
+     - 156.9 to 174.7 ps, 19.0 to 20.7 ps
+     - 97.1 to 107.4 ps
+     - 75 to 86 ps
+   * - ``apb_clk``
+     - west, M6
+     - 5000 ps (200 MHz)
+     - 141.7 ps, 16.2 ps
+     - 89.1 ps
+     - 71 ps
+   * - ``scan_clk``
+     - west, M4
+     - 10000 ps (100 MHz)
+     - drives every tree in shift
+     -
+     -
+
+The insertion and skew are from the project's clock tree report and the mean
+arrivals from the sign-off, which counts a BUFx4 driver at each clock pin. Each
+port budget counts from the mean arrival of its clock at the block's registers
+(section Port budgets). A top register that exchanges data with the block must
+therefore be clocked about as late as the block's registers are: the top's tree
+should reach such a register later than it reaches the block's clock pin by
+the block's mean arrival at that corner. Each timing model carries the block's
+insertion on its clock pins (``min_clock_tree_path`` and
+``max_clock_tree_path``), which a top tree can balance against.
+
+Resets
+------
+
+Every reset pin is active low, asserted asynchronously into a two-flop
+synchronizer of its own domain and released through it. The pins have no
+timing against a clock. Each is bounded at 500 ps to its synchronizer, so the
+top may drive them from any domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Minimum low time
+     - A reset of this domain alone, as seen at the ports
+   * - ``core_rst_n``
+     - 40 ns (36 core cycles)
+     - ``fec_valid`` and ``fov_req_valid`` are 0 while the core's functional
+       reset is applied. APB accesses end with ``apb_pslverr`` = 1, ``telem_tready``
+       is 0 and the telemetry FIFO is emptied. The configuration returns to its
+       reset values, every lane realigns and the map is taken again from
+       ``fov_far_epoch`` and ``fov_far_map``.
+   * - ``rx_rst_n_N``
+     - 10 ns (8 lane cycles)
+     - A lock loss of lane N. A mapped lane stops ``fec_valid`` until every
+       lane has realigned, and an unmapped lane only leaves the group.
+   * - ``apb_rst_n``
+     - 40 ns (8 apb cycles)
+     - ``telem_tready`` and ``irq`` are 0 while the apb domain is in reset. The
+       configuration is kept, and no access is taken twice.
+
+A reset of the whole block, as at power-up, holds ``core_rst_n`` and
+``apb_rst_n`` low together for at least 40 ns, released in either order. It
+does what a core reset does and also clears the last requested failover epoch,
+which the far end must know (section Failover sideband). An apb reset that is
+low at any time from 2 ns before ``core_rst_n`` falls until 32 ns after it
+rises may clear the epoch as well, so the top must report it to the far end as
+a reset of the whole block. The details are in the Spree-LHM specification,
+sections Resets and crossings and Minimum reset length.
+
+Port budgets
+------------
+
+Every input is registered at its pin and every output comes from a register,
+each in the clock domain below. A budget is the time the outside may use, after
+the launching edge for an input and before the capturing edge for an output,
+with each edge taken at the mean arrival of that clock at the block's
+registers. The minimum delay outside is 0 against the same arrival, so data
+must not change before the block's own registers are clocked.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Clock
+     - Budget outside, max
+   * - ``rx_data_N``, ``rx_valid_N`` (in)
+     - south
+     - ``rx_clk_N``
+     - 540 ps
+   * - ``fec_data``, ``fec_valid``, ``fec_epoch`` (out)
+     - north
+     - ``core_clk``
+     - 470 ps
+   * - ``fov_ack``, ``fov_far_*`` (in), ``fov_req_*`` (out)
+     - north
+     - ``core_clk``
+     - 520 ps
+   * - ``pass_in`` (in)
+     - north
+     - ``core_clk``
+     - 520 ps
+   * - ``pass_out`` (out)
+     - south
+     - ``core_clk``
+     - 520 ps
+   * - APB and telemetry, in and out, ``irq``
+     - west
+     - ``apb_clk``
+     - 2000 ps
+   * - ``scan_in[i]``, ``scan_out[i]``, functional mode
+     - west
+     - chain i's clock (section Scan)
+     - 40% of that clock's period
+   * - every data port, scan shift
+     - all
+     - ``scan_clk``
+     - 4000 ps
+   * - reset pins
+     - all
+     - none
+     - 500 ps to the synchronizer
+
+The timing models give the same boundary as arcs, against the clock edge at
+the block's pin. On the hand-off trial at FF, for example, ``pass_in`` must be
+stable from 48 ps to 89 ps after the ``core_clk`` edge, and ``pass_out``
+changes up to 338 ps after it. The model check reports list these figures for
+a sample of every group.
+
+Pass-through
+------------
+
+``pass_in`` is registered on ``core_clk`` by the north edge and again by the
+south edge, and the second register drives ``pass_out``. The latency is exactly
+two ``core_clk`` cycles pin to pin in functional mode, through every reset,
+because the two registers have no reset. Both stages are on the scan chains, so
+``pass_out`` carries shift data in scan mode. Each direction has 520 ps outside
+(section Port budgets). Because the minimum delay outside is 0, every
+``pass_in`` bit needs 40 to 60 ps of hold delay at FF, which the block holds
+inside (Spree-LHM floorplan, section Clock trees).
+
+Failover sideband
+-----------------
+
+The sideband runs on ``core_clk`` and is registered at the pins on the north
+edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``fov_req_valid``
+     - out
+     - 1
+     - a failover request is outstanding
+   * - ``fov_req_epoch``
+     - out
+     - 4
+     - proposed epoch
+   * - ``fov_req_map``
+     - out
+     - 12
+     - proposed map, physical lane of logical lane ``k`` in bits ``3k+2:3k``
+   * - ``fov_ack``
+     - in
+     - 1
+     - one-cycle pulse: the far end accepted the request
+   * - ``fov_far_epoch``
+     - in
+     - 4
+     - epoch that the far end sends now
+   * - ``fov_far_map``
+     - in
+     - 12
+     - map that the far end sends now
+
+The far end must follow these rules (Spree-LHM specification, section Failover
+controller, and Spree-LHM interface, section Requests that meet):
+
+- It takes a request while ``fov_req_valid`` is 1. Epoch and map stay
+  unchanged until the block has seen both the commit and the acknowledge, in
+  either order.
+- It acknowledges a request with one ``fov_ack`` pulse. A second pulse for the
+  same request, or one with no request outstanding, is ignored and reported.
+- It accepts any epoch other than its current one. The block counts epochs up
+  from the last one it requested and skips the current one, so a request need
+  not carry the current epoch plus one.
+- It commits by sending markers with the new epoch on the lanes of the new
+  map. The block commits on the marker row on which three of the four lanes
+  show it, and the vacated lane never counts.
+- ``fov_far_epoch`` and ``fov_far_map`` always give the epoch and map that the
+  far end sends. The block takes its map from them after a core reset and
+  whenever the markers show an epoch that is neither current nor pending.
+- A request can be withdrawn (``fov_req_valid`` falls before the commit) by a
+  cancel or a resync. If the far end commits it later, the block sees an
+  unknown epoch and resyncs from ``fov_far_``.
+- After a reset of the whole block (section Resets), the far end must not
+  commit a request that it received before that reset. Such a reset clears
+  the block's last requested epoch, so the block no longer knows which epochs
+  it withdrew (Spree-LHM interface, section Failover sideband).
+
+The frozen RTL has that clear. The route 1 block predates it and keeps its last
+requested epoch through every reset, so its first request after power-up shows
+an unknown epoch in simulation. Views of the release run carry the clear.
+
+Scan
+----
+
+Every functional register is a scan flop (``SDFH``, which inverts). The two
+asynchronous flops of each reset synchronizer stay off the chains, and
+``scan_mode`` holds the synchronizers' outputs inactive. The chains were
+stitched by location, so both ends of every chain lie by the west pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_mode``
+     - ``scan_en``
+     - ``scan_clk``
+     - Functional clock pins
+   * - Functional
+     - 0
+     - 0
+     - held 0
+     - running
+   * - Shift
+     - 1
+     - 1
+     - 100 MHz
+     - held 0
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock in functional mode
+     - Length (route 1)
+     - ``scan_out`` against ``scan_in``
+   * - 0, 2, 5, 7
+     - ``core_clk``
+     - 742
+     - same polarity
+   * - 1, 3, 4, 6, 8, 9
+     - ``core_clk``
+     - 743
+     - inverted
+   * - 10 to 14 (lane 0 to 4)
+     - ``rx_clk_0`` to ``rx_clk_4``
+     - 1,086
+     - same polarity
+   * - 15
+     - ``apb_clk``
+     - 375
+     - inverted
+
+Chain i gives ``scan_out[i]`` equal to ``scan_in[i]`` delayed by its length in
+shift cycles. The chains stay wired in functional mode, so their ports are
+timed against the chain's own clock there. Only functional mode and shift are
+constrained. Capture with ``scan_mode`` = 1 and ``scan_en`` = 0 has no SDC and
+was not timed, and no patterns were generated.
+
+Constraints
+-----------
+
+The top gets one SDC for each mode and corner. Each is written from the
+integration constraints of the project and the routed block, in a session with
+that corner alone, and read back on the block before it is handed over. They
+keep the block's clocks, case analysis, derates, port budgets and the bounds of
+its crossings with their reasons. Two things differ from the block's own
+sign-off constraints:
+
+- No ``set_driving_cell``. A driver at a clock pin would be counted into every
+  arc of the timing model.
+- No sign-off helper. The budgets count from fixed arrivals, ``clock_arrival``
+  at the head of each file, taken at the register that the sign-off's helper
+  picks as the nearest to the mean of each tree. Inputs and outputs use its
+  late arrival for ``-max`` and its early one for ``-min``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - SS late, early
+     - TT late, early
+     - FF late, early
+   * - ``core_clk``
+     - 294.9, 245.6 ps
+     - 226.4, 189.3 ps
+     - 191.5, 157.7 ps
+   * - ``rx_clk_0`` to ``rx_clk_4``
+     - 124.1 to 139.0, 97.3 to 107.3 ps
+     - 94.9 to 106.3, 75.6 to 83.2 ps
+     - 79.8 to 89.7, 63.4 to 69.5 ps
+   * - ``apb_clk``
+     - 111.6, 90.5 ps
+     - 86.2, 70.6 ps
+     - 72.3, 59.5 ps
+   * - ``scan_clk`` (shift)
+     - 282.9, 230.0 ps
+     - 236.2, 193.4 ps
+     - 209.7, 171.3 ps
+
+These arrivals are from the hand-off trial. On the route 1 block at SS the
+SS file gives exactly the sign-off's slack at every output. Inputs read 14 to
+85 ps more setup slack and up to 40 ps less hold slack than in the sign-off,
+which drives them through a BUFx2 where these files leave them ideal.
+
+Timing models
+-------------
+
+Each model is one cell, ``spree_lhm``, with setup and hold arcs at the inputs,
+clock-to-output arcs indexed by load at the outputs, and the insertion of each
+tree on its clock pin. ``scan_mode``, ``scan_en`` and ``scan_clk`` are held by
+case analysis and have no arcs, so there is no model for scan shift. ``VDD`` and
+``VSS`` appear as pins without arcs.
+
+The hand-off checks every model in OpenSTA against the routed block at its
+corner, with the same SDC and SPEF: setup and hold at 23 inputs and the latest
+clock-to-output at 20 outputs, covering every group of ports. The tolerance is
+10 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Arcs within 10 ps (hand-off trial)
+     - Worst difference
+     - Earliest clock-to-output below the model's
+   * - SS
+     - 66 of 66
+     - 4.4 ps
+     - up to 36.8 ps
+   * - TT
+     - 66 of 66
+     - 4.7 ps
+     - up to 26.3 ps
+   * - FF
+     - 66 of 66
+     - 5.4 ps
+     - up to 23.3 ps
+
+A copy of the SS model with one setup arc 60 ps longer fails the check on that
+arc, a copy of the abstract with one north pin on M6 fails the read-back, and a
+copy of the SPEF without the net at ``pass_in[259]`` fails both the netlist
+check and the timing session (``make handoff-check-damaged``).
+
+Two things are left out of every model by ``write_timing_model``, and the top
+must allow for them:
+
+- The block's derates. The models hold nominal delays. With the derates of the
+  SDC the block's own setup and hold margins at the sampled ports are up to
+  27 ps larger at SS, 20 ps at TT and 16 ps at FF.
+- The earliest clock-to-output. An arc holds one figure, the latest, which a
+  top also uses for hold. The block's earliest arrival at its outputs lies up
+  to 23.3 ps below it at FF, and up to 37.1 ps with the derates.
+
+We therefore ask the top to close hold across the block's edge in flat timing
+(the netlist, the SPEF and the SDC's exceptions) or with those margins added.
+
+Power
+-----
+
+The route 1 sign-off gave 114.6 mW for the sustained workload at the typical
+corner, 73.3 mW of it in the 12 SRAM macros. The SRAM views are typical only
+and state their own figures, so the total is an estimate. Leakage was 1.8 mW
+at that corner.
+
+Status
+------
+
+The block is not signed off. Route 1 passed 26 sign-off checks (DRC, LVS,
+routing, IR, clocks, crossings, equivalence and gate simulation among them) and
+failed on slack and electrical: hold at the scan inputs (worst -70.8 ps at SS
+in functional mode), hold at the outputs in shift (worst -61.4 ps at FF), and
+the slew of the unbuffered scan control nets. Functional setup and hold are met
+at SS, TT and FF on every functional path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Done on route 1
+     - Not done
+   * - full sign-off in both modes, Gray bus and clock tree reports, scan shift
+       simulation through all 16 chains
+     - scan capture timing, pattern generation
+   * - hand-off trial: every view written, abstract read back, three models
+       checked, damaged copies rejected (1,546 s with two jobs)
+     - flat timing of a top with the block
+   * - static IR drop with ideal supply at the M9 straps
+     - drop with the chip's bumps and grid
+
+The release run will replace every figure in these notes. Its results go in
+this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Route 1
+     - Release run
+   * - Sign-off verdict
+     - FAIL (slack, electrical)
+     - pending
+   * - Setup SS, hold FF, functional mode
+     - +2.4 ps, -47.4 ps (scan inputs)
+     - pending
+   * - Hold in shift, worst
+     - -236.3 ps at SS
+     - pending
+   * - Clock insertion core SS / FF
+     - 339.6 / 218.1 ps
+     - pending
+   * - Static IR drop
+     - 2.39%
+     - pending
+   * - Power, sustained workload
+     - 114.6 mW
+     - pending
+   * - Model check, worst arc SS / TT / FF
+     - 4.4 / 4.7 / 5.4 ps
+     - pending
