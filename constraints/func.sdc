@@ -76,7 +76,8 @@ set_output_delay {*}$outside -max 2000 $apb_outputs
 set_output_delay {*}$outside -min 0 $apb_outputs
 
 # SCAN PORTS
-# The chains stay wired in functional mode, so each chain's ports get 40% of its own clock's period outside.
+# The chains stay wired in functional mode, so each chain's ports are timed to its own clock, the outputs at 40% of
+# its period outside.
 # Chains 0 to 9 are on core_clk, 10 to 14 on the lanes and 15 on apb_clk.
 foreach chain {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15} {
   if {$chain < 10} {
@@ -88,7 +89,10 @@ foreach chain {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15} {
   }
   set budget [expr {0.4 * [get_property [get_clocks $clock] period]}]
   set outside [at_mean_arrival $clock]
-  set_input_delay {*}$outside -max $budget [get_ports "scan_in\[$chain\]"]
+  # A scan input only toggles in shift, where it is timed against scan_clk at 40%. Here it is static, so it is
+  # given 10% outside. Shift needs up to 0.2 ns of hold delay at FF on the core chains' inputs, because the core
+  # tree is the latest in shift, and at 40% that delay missed setup by 0.15 ns at SS.
+  set_input_delay {*}$outside -max [expr {0.1 * [get_property [get_clocks $clock] period]}] [get_ports "scan_in\[$chain\]"]
   set_input_delay {*}$outside -min 0 [get_ports "scan_in\[$chain\]"]
   set_output_delay {*}$outside -max $budget [get_ports "scan_out\[$chain\]"]
   set_output_delay {*}$outside -min 0 [get_ports "scan_out\[$chain\]"]

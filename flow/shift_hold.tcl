@@ -38,7 +38,7 @@ puts $report [slack_line before]
 if {$::env(SHIFT_REPAIR)} {
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
   unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
-  repair_timing -hold -hold_margin 15 -verbose
+  repair_timing -hold -hold_margin 25 -verbose
   source $::env(FLOW_SCRIPTS)/fence_adopt.tcl
   detailed_placement
   check_placement
