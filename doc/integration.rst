@@ -296,7 +296,11 @@ must not change before the block's own registers are clocked.
      - west
      - ``apb_clk``
      - 2000 ps
-   * - ``scan_in[i]``, ``scan_out[i]``, functional mode
+   * - ``scan_in[i]``, functional mode
+     - west
+     - chain i's clock (section Scan)
+     - 10% of that clock's period, since the pin is static outside shift
+   * - ``scan_out[i]``, functional mode
      - west
      - chain i's clock (section Scan)
      - 40% of that clock's period

@@ -692,7 +692,12 @@ both ends lie by the scan pins on the west edge.
   because ``scan_mode`` holds the synchronizer's reset output inactive.
 - No chain ends on a synchronizer's first stage, whose output would otherwise
   reach ``scan_out``.
-- ``scan_out[i]`` is driven by a buffer beside the chain's last flop.
+- ``scan_out[i]`` is driven by a buffer beside the chain's last flop, and
+  ``scan_in[i]`` enters through a buffer by its pin.
+- In shift every port is timed against ``scan_clk`` at 40% of its period. In
+  functional mode each chain's ports are timed to the chain's own clock,
+  ``scan_out`` at 40% and ``scan_in`` at 10%, because a scan input is static
+  outside shift and its path carries the hold delay that shift needs.
 
 Chain ``i`` of ``N`` flops gives ``scan_out[i]`` equal to ``scan_in[i]``
 delayed by ``N`` shift cycles, inverted when ``N`` is odd.

@@ -78,3 +78,43 @@ run reaches the clock tree, global routing and detailed routing.
      - 0 router markers (after the patch fix)
      - 11,061 cells, 27,773 core
      - route-1.rst
+   * - route 2, trial
+     - 6c03dcd, uncommitted fence fix
+     - tree stage, failed
+     - not judged
+     - not judged
+     - not reached (DPL-0036, lane 0 port buffers in a fence gap)
+     - not run
+     - not run
+     - not judged
+     - route-2.rst
+   * - route 2, clean
+     - 6c03dcd
+     - placement, failed
+     - not judged
+     - not judged
+     - not reached (DPL-0036, a scan_en buffer inside lane 4)
+     - not run
+     - not run
+     - not judged
+     - route-2.rst
+   * - route 2, clean
+     - b761ab8
+     - tree stage, stopped
+     - func -152.0 (scan inputs, estimated)
+     - not judged
+     - shift +8.7 after repair (estimated)
+     - not run
+     - not run
+     - not judged
+     - route-2.rst
+   * - route 2, clean
+     - 2b9314a
+     - global routing (incremental pass not finished in this record)
+     - +41.0 (func, estimated after the tree)
+     - 0
+     - func +3.5, shift +22.6 (estimated); 2,583 + 9,196 hold cells
+     - 0 (first pass)
+     - not run
+     - not judged
+     - route-2.rst

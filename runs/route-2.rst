@@ -1,0 +1,145 @@
+Route 2: closure in the frozen outline
+=======================================
+
+Route 2 rebuilds the frozen RTL from a clean checkout with ``make signoff`` and
+carries every fix that route 1's sign-off asked for. The flow changes are:
+
+- die and core set explicitly (``DIE_AREA``, ``CORE_AREA``) to route 1's
+  outline, and held by the floorplan check;
+- ``scan_mode``, ``scan_clk`` and ``scan_en`` left free of case analysis in the
+  flow, so that buffering reaches them, and an input buffer at each
+  ``scan_in`` pin when the chains are stitched;
+- every buffering pass aims 25% under the slew limit (``SLEW_MARGIN``);
+- a shift-mode hold repair after the tree, in a session of its own with the
+  shift constraints, and a func look at the result;
+- an ECO stage that times both modes on one extraction and repairs a mode only
+  where it misses;
+- new cells that land beside a fence join the fence of the cells they connect
+  to, at placement as well as after the tree.
+
+The RTL change after the freeze (a reset of the whole block clears the last
+requested epoch) is in the same build.
+
+Attempts that stopped
+---------------------
+
+Three attempts stopped before routing, each at the first stage where its fault
+showed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Stopped at
+     - Cause
+     - Fix
+   * - trial in a side folder (6c03dcd without the later fixes)
+     - tree stage, ``DPL-0036`` on ``input1376`` and ``input1363``
+     - lane 0's ``rx_data`` input buffers fill the 0.54 um gap between the
+       west column and the lane 0 tile, and the tree and hold repair added
+       cells there. A first fix that kept cells crossing a fence edge out of
+       the fence failed on the same two cells.
+     - a cell in a gap joins the fence that holds most of the cells it
+       connects to, within 3 um (2,315 cells at placement; legalization then
+       passed on the same database)
+   * - clean checkout at 6c03dcd
+     - placement, ``DPL-0036`` on ``load_slew9700``
+     - a BUFx16f of the ``scan_en`` buffer tree, now that ``scan_en`` is
+       buffered at placement, inside the lane 4 fence with no free site in
+       reach
+     - the same adoption before legalization at placement (b761ab8)
+   * - clean checkout at b761ab8
+     - stopped after the tree stage
+     - shift hold repair took shift hold from -169.3 ps to +8.7 ps (estimated),
+       but the delay it put on the core chains' ``scan_in`` paths missed func
+       setup by up to 152 ps on the chains' first SI pins, which func timed at
+       40% of the core period outside
+     - the scan inputs are static in func and get 10% there (2b9314a); the
+       shift margin went from 15 to 25 ps
+
+.. code-block:: text
+
+   before  shift  setup     27.3 ps  hold   -169.3 ps  tns hold   -1738.8 ps
+   after   shift  setup     28.2 ps  hold      8.7 ps  tns hold       0.0 ps
+   before  func   setup   -152.0 ps  hold      1.2 ps  tns hold       0.0 ps
+
+   u_core_registers/ack_rdata[17]$_SDFFCE_PN0P_/SI   1142.36 1294.36 -152.00 (VIOLATED)
+   u_telemetry_fifo/rptr_gray_r[0]$_SDFFE_PP0P_/SI   1148.76 1286.88 -138.12 (VIOLATED)
+
+ECO on route 1's routed database
+--------------------------------
+
+The new ECO stage ran once on route 1's ``5_routed.odb`` (4 threads), where
+real misses stood. It measured them as sign-off had:
+
+.. code-block:: text
+
+   measured func  setup      7.3 ps  tns       0.0 ps  hold    -75.4 ps  tns    -596.7 ps  slew misses 273
+
+and its repair session found 48 nets over the slew limit (61 buffers, 9 cells
+resized) and 15 hold endpoints (25 delay cells, worst hold +5.3 ps on the
+extracted wires). The detailed router then rebuilt pin access for every
+instance (17 minutes) and started its first iteration over the whole block,
+at 27 GB on 4 threads. It was stopped after 48 minutes, because a full
+detailed route at that width takes hours and the machine had to serve the
+clean run. The repair is therefore shown up to the routing of its patch and
+not beyond. A repairing ECO costs one detailed route of the block (about an
+hour on 12 threads), so route 2 fixes each class before routing and keeps the
+ECO for what remains.
+
+Clean run at 2b9314a
+--------------------
+
+``make signoff FLOW_THREADS=14`` from a clean clone, started at 06:44.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Result
+   * - synthesis, floorplan, placement
+     - 146 s, 170 s, 849 s
+     - outline as frozen; 2,585 repair buffers joined their fences before
+       legalization
+   * - tree, with the shift and func sessions
+     - 1,647 s
+     - 2,583 hold cells in func, then 9,196 in shift
+   * - global routing
+     - see below
+     - first pass 0 overflow, 35.5% of the resources (route 1: 27.6%)
+
+The tree stage's own report on the estimated wires:
+
+.. code-block:: text
+
+   before  shift  setup     27.3 ps  hold   -169.3 ps  tns hold   -1738.8 ps
+   after   shift  setup     31.7 ps  hold     22.6 ps  tns hold       0.0 ps
+   before  func   setup     41.0 ps  hold      3.5 ps  tns hold       0.0 ps
+
+With 10% outside, the func setup miss on the scan inputs is gone (+41.0 ps
+worst). The shift repair at a margin of 25 ps, however, found 9,262 endpoints
+under the margin and put 9,196 delay cells on them. Nearly all are
+register-to-register SI paths inside a chain. Those run on the same tree in
+both modes and had been repaired in func with the flow's 10 ps, so the extra
+15 ps bought nothing there. The shift session now leaves register-to-register
+paths out of its repair and works only on the port paths. That change came
+after this run and has not run yet.
+
+``make report-clock-tree`` on this run's ``4_cts.odb`` (estimated wires, SS):
+
+.. code-block:: text
+
+   tree      registers macros insertion    skew  result
+   core_clk       7428     12     366.0    69.3  FAIL
+   rx_clk_0       1088      2     162.8    26.3  pass
+   rx_clk_4       1088      2     176.7    21.6  pass
+   apb_clk         377      0     183.4    26.4  pass
+
+Route 1 read 381.9 ps for the core tree at the same stage and 339.6 ps once
+routed, so the routed figure decides.
+
+Global routing repaired 206 slew misses at the 25% margin (304 buffers), and
+its legalization then moved 48,949 cells by 0.1 um on average (25 um at
+most). The incremental global route that follows had not finished 36 minutes
+later, where route 1 took seconds for it.
