@@ -118,3 +118,13 @@ run reaches the clock tree, global routing and detailed routing.
      - not run
      - not judged
      - route-2.rst
+   * - route 2, clean clone, tree and global routing again
+     - bd681b9
+     - global routing
+     - +38.4 (func, estimated after the tree)
+     - 0
+     - func +1.2, shift port paths +33.2 (estimated); 2,583 + 107 hold cells; +5.1 after global routing
+     - 0
+     - not run
+     - not judged
+     - route-2.rst

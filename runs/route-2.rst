@@ -143,3 +143,47 @@ Global routing repaired 206 slew misses at the 25% margin (304 buffers), and
 its legalization then moved 48,949 cells by 0.1 um on average (25 um at
 most). The incremental global route that follows had not finished 36 minutes
 later, where route 1 took seconds for it.
+
+Tree and global routing again at bd681b9
+----------------------------------------
+
+The 2b9314a run was stopped in that incremental global route after more than
+an hour. In the same clean clone, with placement unchanged by content, the
+tree and global routing were run again with the shift repair limited to the
+port paths (``make flow-grt FLOW_THREADS=14``).
+
+.. code-block:: text
+
+   before  shift  setup     27.3 ps  hold   -169.3 ps  tns hold   -1738.8 ps
+   after   shift  setup     28.9 ps  hold     33.2 ps  tns hold       0.0 ps   (port paths)
+   before  func   setup     38.4 ps  hold      1.2 ps  tns hold       0.0 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 2b9314a (every shift path)
+     - bd681b9 (port paths only)
+   * - shift hold cells after the tree
+     - 9,196
+     - 107 (49 endpoints)
+   * - tree stage
+     - 1,647 s
+     - 1,548 s
+   * - first global route, usage and overflow
+     - 35.5%, 0 (314 s)
+     - 32.3%, 0 (57 s)
+   * - slew repair at global routing
+     - 304 buffers in 193 nets
+     - 275 buffers in 177 nets
+   * - incremental global route after it
+     - not finished in over an hour
+     - 130 s
+   * - global routing stage
+     - not finished
+     - 1,203 s, overflow 0, hold repair ends at +5.1 ps (estimated)
+
+The shift hold after the repair is given for the port paths alone, since the
+session leaves register-to-register hold to func. Detailed routing, the ECO
+stage and sign-off were not run in this session. The next run is one
+``make signoff`` from a clean checkout of this commit.

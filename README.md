@@ -39,7 +39,9 @@ shift-mode hold repair after the tree. Its clean `make signoff` at 2b9314a
 reached global routing with no overflow, func setup +41.0 ps and hold +3.5 ps,
 shift hold +22.6 ps (estimated after the tree), and was not carried further in
 this record (runs/route-2.rst). The shift repair has since been limited to the
-port paths, which that run showed to be the only ones that need it.
+port paths (107 delay cells instead of 9,196), and with it the tree and global
+routing ran again at bd681b9: overflow 0, func setup +38.4 ps and hold +1.2 ps
+after the tree, hold +5.1 ps after global routing, all on estimated wires.
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
