@@ -183,6 +183,13 @@ port paths (``make flow-grt FLOW_THREADS=14``).
      - not finished
      - 1,203 s, overflow 0, hold repair ends at +5.1 ps (estimated)
 
+.. image:: route-2-grt.png
+
+The placement after global routing (``5_1_grt.odb`` of this run, one colour per
+unit, made by ``scripts/dump_boxes.tcl`` and ``scripts/layout_picture.py``): the
+lane tiles along the south edge, the pass-through stages in the east column's
+corners, and the health and crossbar logic in the centre band.
+
 The shift hold after the repair is given for the port paths alone, since the
 session leaves register-to-register hold to func. Detailed routing, the ECO
 stage and sign-off were not run in this session. The next run is one

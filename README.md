@@ -59,7 +59,7 @@ after the tree, hold +5.1 ps after global routing, all on estimated wires.
 | SLVT share | 35% or less | 24.9% of 80,584 logic cells | `make report-cells`, route 1 |
 | Static IR drop | 3% or less | 2.39% (16.7 mV) | sign-off, route 1 |
 | DRC, LVS | no error beyond a stock block's | 0 DRC violations (31,661 markers in 16 rules that stock blocks break too, not judged); LVS passes; 0 router markers | sign-off, route 1 |
-| Global routing overflow | 0 | 0 (route 2: 0 in the first pass) | route 1 |
+| Global routing overflow | 0 | 0 | route 1; route 2 at bd681b9 (runs/route-2-grt.png) |
 | Scan shift through 16 chains | pass | pass, lengths 742 to 1,086 | `make scan-sim`, route 1 |
 | Pass-through, two `core_clk` stages | 520 of 520 bits | 520 of 520 | `make pass-check`, route 1 netlist |
 | Four-state reset, to the first failover request | no control output unknown | pass (epoch 1, map 68c at 1,700 ns) | `make xcheck` at 2b9314a |
