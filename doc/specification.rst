@@ -139,7 +139,8 @@ The write side has three states:
   an overflow, while ``core_up`` is low, and while the stop request from read
   control is high.
 - Armed. The lane was stopped, has seen the stop request high, and now sees it
-  low while locked. It waits for the next marker word.
+  low while locked and while ``core_up`` is high. A stop request seen while
+  ``core_up`` is low counts as seen. It waits for the next marker word.
 - Running. Every valid aligned word is written at the write pointer, starting
   with that marker word.
 
@@ -739,3 +740,9 @@ after the freeze answers the review finding that the first failover request
 after power-up carries an unknown epoch (Spree-LHM design review, section After
 the RTL freeze). A reset of the whole block now clears the last requested
 epoch.
+
+The second change answers the review finding that a lane clock pausing across
+the release of a core reset can leave its lane stopped until software realigns
+(Spree-LHM design review, finding 20). The lane write side now counts a stop
+request that it sees while ``core_up`` is low, and still arms only while
+``core_up`` is high.
