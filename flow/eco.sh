@@ -21,10 +21,30 @@ measure() {
 }
 
 # REPAIR
+# The repair writes the patch placed and globally routed; each routing attempt starts from that database. The
+# router can stop on a pin left without an access point (DRT-1231), which ends its session; that pin's net then
+# loses its wire in the next attempt, as many as three.
 repair() {
   local mode=$1 input=$2 output=$3
   ECO_PHASE=repair ECO_MODE=$mode ECO_SDC=constraints/$mode.sdc ECO_INPUT=$results/$input.odb \
-    ECO_SPEF=$results/$input.spef ECO_OUTPUT=$results/$output.odb run ${input}_${mode}_repair
+    ECO_SPEF=$results/$input.spef ECO_OUTPUT=$results/${output}_placed.odb run ${input}_${mode}_repair
+  local pins=$results/${output}_pins.txt attempt pin
+  rm -f "$pins"
+  for attempt in 1 2 3; do
+    if ECO_PHASE=route ECO_INPUT=$results/${output}_placed.odb ECO_PINS=$pins ECO_OUTPUT=$results/$output.odb \
+      run ${output}_route_$attempt; then
+      return 0
+    fi
+    pin=$(grep -oP '^\[ERROR DRT-1231\] Pin \K\S+(?= does not have access point)' "$logs/${output}_route_$attempt.log" | head -1 || true)
+    if [ -z "$pin" ] || grep -qxF "$pin" "$pins" 2>/dev/null; then
+      echo "eco: routing attempt $attempt of $output failed, not on a new DRT-1231 pin; see $logs/${output}_route_$attempt.log" | tee -a "$ECO_REPORT"
+      return 1
+    fi
+    echo "eco: routing attempt $attempt of $output stopped with DRT-1231 on $pin" | tee -a "$ECO_REPORT"
+    echo "$pin" >> "$pins"
+  done
+  echo "eco: $output not routed in three attempts" | tee -a "$ECO_REPORT"
+  return 1
 }
 
 cp "$results/5_routed.odb" "$results/eco_0.odb"

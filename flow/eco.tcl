@@ -1,3 +1,36 @@
+# ROUTE
+# The patch is routed in a session of its own, so that a router stop on a pin without an access point (DRT-1231)
+# costs one routing attempt and not the repair (flow/eco.sh starts the next attempt). The nets of the pins that
+# stopped an earlier attempt lose their wires too and are routed again from their guides.
+if {$::env(ECO_PHASE) eq "route"} {
+  read_db $::env(ECO_INPUT)
+  set block [ord::get_db_block]
+  set report [open $::env(ECO_REPORT) a]
+  if {[file exists $::env(ECO_PINS)]} {
+    set pins [open $::env(ECO_PINS)]
+    foreach pin [split [string trim [read $pins]] "\n"] {
+      set iterm [$block findITerm $pin]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "eco: pin $pin from an earlier routing attempt is not in the database"
+      }
+      set net [$iterm getNet]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      puts $report "route    net [$net getName] routed again: its pin $pin had no access point in an earlier attempt"
+    }
+    close $pins
+  }
+  flush $report
+  detailed_route -output_drc [file rootname $::env(ECO_OUTPUT)]_drc.rpt -droute_end_iter 64 -verbose 1
+  filler_placement {FILLER*_ASAP7_75t_* DECAPx*_ASAP7_75t_*}
+  global_connect
+  check_placement
+  close $report
+  write_db $::env(ECO_OUTPUT)
+  exit
+}
+
 # LIBRARIES
 define_corners slow fast
 set libs $::env(PLATFORM_LIBS)
@@ -125,7 +158,8 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 # A new or moved cell can take the only access point of a neighbour's pin, and the router then stops with
-# DRT-1231 on a net that was not touched (route 3). The nets of every cell within 2 um are routed again too.
+# DRT-1231 on a net that was not touched (route 3). The nets of every cell within 2 um are routed again too;
+# a pin that still stops the router has its net routed again in the next attempt (ROUTE above).
 set neighbour_nets 0
 foreach inst [[ord::get_db_block] getInsts] {
   set box [$inst getBBox]
@@ -150,10 +184,5 @@ puts $report [format "repair   %-5s %d cells new, resized or moved; %d nets rout
 flush $report
 
 global_route -end_incremental
-detailed_route -output_drc [file rootname $::env(ECO_OUTPUT)]_drc.rpt -droute_end_iter 64 -verbose 1
-filler_placement {FILLER*_ASAP7_75t_* DECAPx*_ASAP7_75t_*}
-global_connect
-check_placement
-
 close $report
 write_db $::env(ECO_OUTPUT)
