@@ -17,9 +17,9 @@ formal-stop-seen-damaged:
 	@mkdir -p $(STOP_SEEN_DIR)
 	formal/stop_seen/run_task.sh damaged 0 fail $(STOP_SEEN_DIR) $(STOP_SEEN_TIMEOUT)
 
-# The stuck-at-1 copy in the narrow environment, where it differs. The trace is the lane clock pause across the
-# core's reset release that leaves the original lane stopped (design review, section First full pass). The target
-# passes when the difference is found again.
+# The stuck-at-1 copy against the lane write side as frozen before finding 20, in the narrow environment. The trace
+# is the lane clock pause across the core's reset release that leaves the frozen lane stopped (design review,
+# finding 20). The target passes when that difference is found again, so it shows the check seeing the fault.
 formal-stop-seen-trace:
 	@mkdir -p $(STOP_SEEN_DIR)
-	formal/stop_seen/run_task.sh narrow 1 fail $(STOP_SEEN_DIR) $(STOP_SEEN_TIMEOUT)
+	formal/stop_seen/run_task.sh narrow 1 fail $(STOP_SEEN_DIR) $(STOP_SEEN_TIMEOUT) before_fix

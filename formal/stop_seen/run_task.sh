@@ -1,5 +1,5 @@
 #!/bin/bash
-# Usage: run_task.sh TASK STUCK_VALUE pass|fail FOLDER TIMEOUT
+# Usage: run_task.sh TASK STUCK_VALUE pass|fail FOLDER TIMEOUT [before_fix]
 set -u
 task=$1
 value=$2
@@ -8,9 +8,23 @@ folder=$4
 limit=$5
 log=$folder/$task.log
 
-python3 formal/stop_seen/make_mutant.py rtl/lane_write.v "$folder/lane_write_stuck_$value.v" --value "$value" || exit 1
+original=$PWD/rtl/lane_write.v
 
-(cd formal/stop_seen && STOP_SEEN_MUTANT=$folder/lane_write_stuck_$value.v \
+# BEFORE THE FIX
+# The lane write side as frozen, before design review finding 20: stop-seen stays clear while core_up is low.
+if [ "${6:-}" = before_fix ]; then
+  original=$folder/lane_write_before_fix.v
+  sed 's/stop_seen <= stopped & (stop_seen | stop_sync) & ~arm_now;/stop_seen <= stopped \& core_up_sync \& (stop_seen | stop_sync) \& ~arm_now;/' \
+    rtl/lane_write.v > "$original"
+  if [ "$(diff rtl/lane_write.v "$original" | grep -c '^>')" != 1 ]; then
+    echo "$task: the stop-seen line of rtl/lane_write.v was not found once, no copy before the fix"
+    exit 1
+  fi
+fi
+
+python3 formal/stop_seen/make_mutant.py "$original" "$folder/lane_write_stuck_$value.v" --value "$value" || exit 1
+
+(cd formal/stop_seen && STOP_SEEN_ORIGINAL=$original STOP_SEEN_MUTANT=$folder/lane_write_stuck_$value.v \
   timeout "$limit" sby -f -d "$folder/$task" stop_seen.sby "$task" > "$log" 2>&1)
 status=$?
 result=$(cut -d' ' -f1 "$folder/$task/status" 2>/dev/null)

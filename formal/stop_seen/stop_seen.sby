@@ -39,6 +39,6 @@ opt -full
 [files]
 stop_seen_miter.v
 ../../rtl/sync_cell.v
-../../rtl/lane_write.v
+lane_write.v $STOP_SEEN_ORIGINAL
 ../../rtl/read_control.v
 lane_write_mutated.v $STOP_SEEN_MUTANT
