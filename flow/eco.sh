@@ -21,14 +21,18 @@ measure() {
 }
 
 # REPAIR
-# The repair writes the patch placed and globally routed; each routing attempt starts from that database. The
-# router can stop on a pin left without an access point (DRT-1231), which ends its session; that pin's net then
-# loses its wire in the next attempt, as many as three.
+# Each mode that misses is repaired in a session of its own on the same patch, func first, both against the
+# routed block's parasitics; the patch is then placed and globally routed, and routed once. The router can stop on
+# a pin left without an access point (DRT-1231), which ends its session; that pin's net then loses its wire in the
+# next attempt, as many as three.
 repair() {
   local mode=$1 input=$2 output=$3
   ECO_PHASE=repair ECO_MODE=$mode ECO_SDC=constraints/$mode.sdc ECO_INPUT=$results/$input.odb \
-    ECO_SPEF=$results/$input.spef ECO_OUTPUT=$results/${output}_placed.odb run ${input}_${mode}_repair
-  local pins=$results/${output}_pins.txt attempt pin
+    ECO_SPEF=$results/eco_0.spef ECO_OUTPUT=$results/${output}_placed.odb run ${output}_${mode}_repair
+}
+
+route() {
+  local output=$1 pins=$results/${1}_pins.txt attempt pin
   rm -f "$pins"
   for attempt in 1 2 3; do
     if ECO_PHASE=route ECO_INPUT=$results/${output}_placed.odb ECO_PINS=$pins ECO_OUTPUT=$results/$output.odb \
@@ -51,16 +55,18 @@ cp "$results/5_routed.odb" "$results/eco_0.odb"
 measure eco_0 1
 final=eco_0
 
-if grep -qx repair "$results/eco_0.func.decision"; then
-  repair func eco_0 eco_1
+input=eco_0
+for mode in func shift; do
+  if grep -qx repair "$results/eco_0.$mode.decision"; then
+    repair $mode $input eco_1
+    input=eco_1_placed
+  fi
+done
+
+if [ $input != eco_0 ]; then
+  route eco_1
   measure eco_1 1
   final=eco_1
-fi
-
-if grep -qx repair "$results/$final.shift.decision"; then
-  repair shift $final eco_2
-  measure eco_2 1
-  final=eco_2
 fi
 
 cp "$results/$final.odb" "$results/5_route.odb"
