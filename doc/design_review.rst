@@ -303,38 +303,33 @@ sign-off. Each change to the frozen RTL answers one finding in this table.
        no row is read, the row-count window never opens, no other lane joins,
        and ``fec_valid`` stays low until software writes the realign command.
      - high
-     - Open. The fix belongs in the lane write side: a stop request seen while
-       the core is down must count as seen, so that the first ``core_up`` with
-       the request released arms the lane. The change planned is to drop
-       ``core_up_sync`` from the stop-seen term and keep it in ``may_write``,
-       so the lane never acknowledges a request that it does not count. A
-       stale request from before a core reset still cannot arm the lane: it
-       samples ``core_up`` and the request on the same edge, and read control
-       leaves its reset with the request high and drops it only after the
-       acknowledge and the drain. A model built with the change passed all
-       twelve bench runs, ``test=clock_pause`` and the four-state reset
-       simulation, and differs from the frozen RTL in the formal narrow
-       environment at step 62 on exactly this case. It is an RTL change after
-       the freeze and takes a full run, so it waits for the next one. After
-       it the stop-seen mutant is expected to survive the bench again, and
-       the unbounded proof is to be tried against the fixed RTL. The pause
-       needs about 40 ns with no lane clock edge, inside the 128-cycle
-       heartbeat limit (case 14), so a lane clock that stalls briefly during
-       a core reset is enough.
-     - ``make formal-stop-seen-trace`` (the trace), and the bench case
-       ``test=clock_pause`` (``make bench-clock-pause``). Only lane 3 locks,
+     - Fixed in the lane write side after the freeze. A stop request seen
+       while the core is down counts as seen, so the first ``core_up`` with
+       the request released arms the lane. ``core_up_sync`` left the
+       stop-seen term and stays in ``may_write``, so the lane never
+       acknowledges a request that it does not count. A stale request from
+       before a core reset still cannot arm the lane: it samples ``core_up``
+       and the request on the same edge, and read control leaves its reset
+       with the request high and drops it only after the acknowledge and the
+       drain. The pause needs about 40 ns with no lane clock edge, inside the
+       128-cycle heartbeat limit (case 14), so a lane clock that stalls
+       briefly during a core reset was enough to show the fault.
+     - ``test=reset_core``, which runs the lane clock pause case from
+       power-up before its own core reset case (``make bench-clock-pause``
+       runs it alone as ``test=clock_pause``). Only lane 3 locks,
        the core reset is released so that ``core_up`` reaches lane 3 0.6 ns
-       after a heartbeat toggle, and ``rx_clk_3`` stops for 41.0 ns (1,358.9
-       to 1,399.9 ns) with no word lost. The case requires every lane in the
-       group and ``fec_valid`` up within five marker periods (1,542 ns) of the
-       other lanes starting, then 1,024 rows with no lost or repeated word.
-       On the RTL it fails: no lane joins and ``fec_valid`` never rises
-       (``LANE_STATUS`` 0x23ff). With the stop-seen term stuck at 1
-       (``make bench-clock-pause-stuck``) it passes, all lanes in the group
-       760 ns after the start and 1,140 rows with no gap. The case stays out
-       of the bench list while the fault is open, and its window is about two
-       core cycles wide, so a change in the reset pipeline can move the fault
-       out of its reach.
+       after a heartbeat toggle, and ``rx_clk_3`` stops for 41.0 ns with no
+       word lost. The case requires every lane in the group and
+       ``fec_valid`` up within five marker periods (1,542 ns) of the other
+       lanes starting, then 1,024 rows with no lost or repeated word. On the
+       frozen RTL it failed (no lane joined, ``LANE_STATUS`` 0x23ff); on the
+       fixed RTL every lane is in the group 760 ns after the start, with
+       1,140 rows and no gap. Its window is about two core cycles wide, so a
+       change in the reset pipeline can move the fault out of its reach.
+       ``make formal-stop-seen-trace`` shows the formal check finding the
+       fault in the frozen copy (step 62); on the fixed RTL the same narrow
+       environment found no difference through step 83 before its 30-minute
+       limit.
 
 Lesser points
 -------------

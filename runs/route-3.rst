@@ -118,3 +118,18 @@ legalized patch before the router starts. The retry loop never ran and was
 taken out again.
 The ECO repair has still not been seen through routing, and route 3 has no
 sign-off.
+
+A later reading of the patch database (``eco_1_placed.odb``, written by the
+split ECO script of 40b1724 from the same repair) does not support that
+cause. The net of the pin without access, ``u_crossbar/capture_data[171]``
+(an inverter at (136.6, 70.7) um to the flop), kept its wire in both
+attempts, because no changed cell lies within 2 um of either of its cells.
+The known way past this error on a routed block is to remove the wires of
+the nets it names too and route again in a new session, and that is what the
+ECO stage now does: the repair
+writes the placed patch, each routing attempt runs in a session of its own,
+and a pin named by ``DRT-1231`` has its net's wire removed in the next
+attempt, up to three. A dry run of that step on route 3's patch found the pin
+and removed the wire. The full ECO of route 3 was started again at 40b1724
+and stopped by hand after pin access, to leave memory for route 4, so it was
+not seen through routing here.
