@@ -274,11 +274,15 @@ sign-off. Each change to the frozen RTL answers one finding in this table.
        control, with free relative timing between the clocks) then found
        that the mutant does differ there, and that the difference reaches the
        block's ports: it is finding 20, a fault of the RTL, which the mutant
-       happens to mend. The unbounded proof on the full model timed out after
-       an hour, as it must while that difference stands.
-     - ``make formal-stop-seen-trace`` finds the difference in 62 steps (about
-       90 s); ``make formal-stop-seen`` (the unbounded proof) is undecided and
-       fails; ``make formal-stop-seen-damaged`` shows the check failing on a
+       happens to mend. With finding 20 fixed in the RTL, the narrow
+       environment finds no difference through step 83 (30-minute limit), and
+       the unbounded proof on the full model (``make formal-stop-seen``) was
+       still undecided after 90 minutes, so it fails and the mutant stays
+       listed as a survivor without a proof. The mutant draw of the fixed RTL
+       no longer holds it.
+     - ``make formal-stop-seen-trace`` finds the difference against the
+       frozen copy in 62 steps (about 90 s); ``make formal-stop-seen`` (the
+       unbounded proof) is undecided and fails; ``make formal-stop-seen-damaged`` shows the check failing on a
        lane that never arms. ``test=skew`` lets the spare overflow alone and
        checks that it leaves and rejoins with no realign and no lost word.
    * - 19
