@@ -115,7 +115,11 @@ if {$setup_miss} {
 }
 
 set locked {}
+set grouped [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst getGroup] ne "NULL"} {
+    dict set grouped [$inst getName] 1
+  }
   set name [$inst getName]
   if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName] &&
       [$inst getPlacementStatus] eq "PLACED"} {
@@ -123,11 +127,23 @@ foreach inst [[ord::get_db_block] getInsts] {
     lappend locked $inst
   }
 }
+# Fence adoption is for the new cells. A locked cell that it takes into a fence by vote stays where it is, outside
+# that fence, and fails the region check after routing (route 4), so such a cell leaves the fence again.
 source $::env(FLOW_SCRIPTS)/fence_adopt.tcl
-detailed_placement
+adopt_into_fences
+set released 0
+foreach inst $locked {
+  set group [$inst getGroup]
+  if {$group ne "NULL" && ![dict exists $grouped [$inst getName]]} {
+    $group removeInst $inst
+    incr released
+  }
+}
+::detailed_placement_stock
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+check_placement
 
 # Beside the changes, clock trees and wide nets keep their wires.
 proc add_signal_nets {nets_name inst {neighbour 0}} {
@@ -179,8 +195,8 @@ dict for {name net} $changed_nets {
     odb::dbWire_destroy $wire
   }
 }
-puts $report [format "repair   %-5s %d cells new, resized or moved; %d nets routed again, %d of them beside the changes" \
-  $mode $changed_cells [dict size $changed_nets] $neighbour_nets]
+puts $report [format "repair   %-5s %d cells new, resized or moved; %d nets routed again, %d of them beside the changes; %d kept out of fences" \
+  $mode $changed_cells [dict size $changed_nets] $neighbour_nets $released]
 flush $report
 
 global_route -end_incremental
