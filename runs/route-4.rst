@@ -47,7 +47,16 @@ Placement, tree and routing
 The placer's result moved more between route 3 and route 4 than the RTL did:
 the fix changes one term in each of the five lane write sides, yet the
 global placement came out 13% longer in HPWL, and the tree stage's func
-setup margin fell from 74.1 to 13.5 ps. We did not chase this in the run.
+setup margin fell from 74.1 to 13.5 ps. The picture below shows where: the
+health logic (green) spreads over the east column beside the pass-through
+and the crossbar (blue) is spread thinly across the north half, where in
+route 3 both sat in compact clusters west of an almost empty east column
+(runs/route-3-grt.png). The cause in the global placer was not read in this
+run.
+
+.. image:: route-4-grt.png
+
+The placement after global routing (``5_1_grt.odb``, one colour per unit).
 
 ECO stage
 ---------
