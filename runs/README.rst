@@ -148,3 +148,13 @@ run reaches the clock tree, global routing and detailed routing.
      - 0 after detailed routing
      - not judged
      - route-3.rst
+   * - route 4, clean clone
+     - f160a42, ECO from ff367ca
+     - ECO stage repaired and routed; sign-off below
+     - +19.1 (func, extracted, after the ECO); shift +109.6
+     - 0
+     - func +2.5, shift +6.2 after the ECO (-14.2 in shift before); 0 slew pins (6 before)
+     - 0
+     - 0 after detailed routing and after the ECO patch
+     - not judged
+     - route-4.rst

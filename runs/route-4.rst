@@ -98,3 +98,35 @@ unchanged cell, so it could not move inside that fence. The ECO script now
 lets a locked cell leave a fence that adoption gave it, and checks the
 placement of the patch before it is routed (ff367ca). The ECO stage was
 started again from the routed database at 01:22.
+
+The second ECO run repaired the same cells, kept that NOR2 out of the fence
+(``1 kept out of fences`` in each session), passed the placement check, and
+routed the patch in 27.6 minutes (1,244, 130, 102 and 0 violations, 28 GB
+peak). Measured again on a fresh extraction, every miss of the routed block
+is gone:
+
+.. code-block:: text
+
+   measured func  setup     19.1 ps  tns       0.0 ps  hold      2.5 ps  tns       0.0 ps  slew misses 0
+   measured shift setup    109.6 ps  tns       0.0 ps  hold      6.2 ps  tns       0.0 ps  slew misses 0
+   eco: eco_1.odb passed on as 5_route.odb
+
+.. list-table::
+   :header-rows: 1
+
+   * - Extracted, flow constraints
+     - Before the ECO
+     - After the ECO
+   * - func setup / hold
+     - +19.0 / +2.4 ps
+     - +19.1 / +2.5 ps
+   * - shift setup / hold
+     - +109.9 / -14.2 ps
+     - +109.6 / +6.2 ps
+   * - slew pins over 320 ps
+     - 6
+     - 0
+
+The ECO stage took 4,297 s in all, two extractions and four timing sessions
+included. This is the first run in which the ECO's repair is seen through
+routing.

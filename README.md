@@ -44,29 +44,40 @@ flow with fence members moved inside their fence before each legalization
 violations, and the ECO stage measured on the extracted block: func setup
 +81.3 ps, one func hold endpoint at -0.02 ps, shift setup +85.5 ps and hold
 +3.8 ps, and two slew pins on one crossbar net (route 1 at the same point:
-hold -75.4 ps and 273 slew pins). The ECO repair of those four cells then
-stopped in its detailed route on a neighbouring pin without access
-(`DRT-1231`). With the neighbours' nets rerouted and a retry on that error
-(d52ca5e) it stopped again on the same pin, and the error ends the session
-before any retry, so the cause is most likely the patch cell's placement
-beside that flop. Route 3 therefore has no sign-off, and the last full
-sign-off is still route 1's.
+hold -75.4 ps and 273 slew pins). The ECO's patch route then stopped twice
+with `DRT-1231` on a pin whose net the patch had not touched, and the error
+ends the router's session. Route 3 has no sign-off.
 
 A review after route 2 found a fault in the frozen RTL (design review, finding
 20): a lane clock that pauses for about 40 ns across the release of a core
-reset can leave its lane stopped until software realigns. It came from the
-formal check of the lane 3 stop-seen mutant, which the fault lets survive.
-The fix is an RTL change after the freeze and waits for the next full run;
-the bench case `test=clock_pause` fails on the RTL as it stands and is kept
-out of the bench list until then.
+reset could leave its lane stopped until software realigned. It came from the
+formal check of the lane 3 stop-seen mutant. The RTL is fixed (f160a42, the
+second change after the freeze, named in the specification's RTL freeze
+section), and the bench's `test=reset_core` now runs the lane clock pause case
+before its own (12 runs, coverage 100% of lines and branches, mutants 30 of
+30 and 20 of 20, `make check` and CI at 2d52b69).
+
+Route 4 is route 3's flow on the fixed RTL (runs/route-4.rst): a clean
+`make signoff` from f160a42, 0 router violations, and on the extracted block
+func setup +19.0 ps and hold +2.4 ps, shift hold -14.2 ps on one scan path,
+and 6 slew pins on crossbar nets. The ECO stage now routes its patch in
+sessions of its own (a pin named by `DRT-1231` has its net rerouted in the
+next attempt), repairs every missing mode on one patch and routes it once,
+and keeps unchanged cells out of fence adoption. On route 4 it repaired both
+modes on one patch and routed it with 0 violations, and the block measured
+again after it: func setup +19.1 ps and hold +2.5 ps, shift setup +109.6 ps and
+hold +6.2 ps, no slew pin over the limit (flow constraints, extracted).
+
+The last full sign-off is still route 1's, and `signoff/pending` keeps its
+four rows until a sign-off shows them passing.
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
-| Throughput (`bench_words_per_kcycle`) | 781 or more | 781.25 | `make check` at 2b9314a |
+| Throughput (`bench_words_per_kcycle`) | 781 or more | 781.25 | CI at 2d52b69 |
 | Rescore time from `telem_tlast` | 300 core cycles or less | 265 ns to `irq` at the pin, 282 core cycles with the interrupt crossing | bench `test=scoring` |
-| Bench, gate simulation, equivalence | pass | 12 runs pass on RTL; on the synthesized and final netlists, equivalence and RTL checks in route 1 | `make check` at 2b9314a; sign-off, route 1 |
-| Coverage | 90% of lines and branches | 100% and 100%, one reasoned exclusion | `make check` at 2b9314a |
-| Mutants | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20; the survivor is listed in the design review | `make check` at 2b9314a |
+| Bench, gate simulation, equivalence | pass | 12 runs pass on RTL (CI at 2d52b69); on the synthesized and final netlists, equivalence and RTL checks in route 1 | CI at 2d52b69; sign-off, route 1 |
+| Coverage | 90% of lines and branches | 100% and 100%, one reasoned exclusion | CI at 2d52b69 |
+| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | CI at 2d52b69 |
 | Setup at SS, func | met | met (worst +2.4 ps) | sign-off, route 1 |
 | Hold at FF and SS, func | met | 14 scan inputs miss, worst -70.8 ps at SS; all functional paths met | sign-off, route 1 |
 | Hold in shift | met | 12 scan inputs and 38 outputs miss, worst -155 ps (SI) and -61 ps (outputs) at FF | sign-off, route 1 |
@@ -90,15 +101,12 @@ section Sign-off's skew figure).
 
 Open, and the next work:
 
-- the ECO repair's patch route: `DRT-1231` on a pin beside the patch stops it
-  (route 3, twice); placement padding around the patch cells or a pin access
-  check before routing comes next (the retry, which never ran, is out). The patch
-  route also works over the whole block (about 10 minutes an iteration on 14
-  threads, 29 GB) where a few cells were changed;
-- route 3's finish, full sign-off, own checks and hand-off views, once the ECO
-  stage routes its patch;
-- finding 20 (lane clock pause across a core reset release), with the RTL
-  fix, the bench case joining the bench list, and a full run after it;
+- route 4's sign-off, own checks and hand-off views;
+- the ECO's patch route works over the whole block (about 29 minutes on 14
+  threads and 28 GB for 8 changed cells);
+- the unbounded formal proof for the stop-seen mutant on the fixed RTL was
+  undecided after 90 minutes (`make formal-stop-seen` fails); the mutant is
+  not in the current draw;
 - route 1's misses stay in `signoff/pending` until a sign-off shows them
   passing;
 - release 1.0 is not made.
@@ -123,8 +131,8 @@ protocol models.
 | `make report-worst-setup` | the ten worst func setup endpoints at SS with their start and end units, for the run records |
 | `make scan-sim`, `make xcheck` | scan shift simulation through all 16 chains of the final netlist, and the four-state reset simulation of the RTL up to the first failover request |
 | `make pass-check` | every one of the 520 pass-through bits runs through exactly two `core_clk` registers in the final netlist |
-| `make formal-stop-seen`, `formal-stop-seen-trace`, `formal-stop-seen-damaged` | the lane 3 stop-seen mutant against the RTL on the read sub-assembly: the unbounded proof (undecided after an hour, so it fails), the 62-step trace where the two differ, and the check failing on a lane that never arms |
-| `make bench-clock-pause`, `bench-clock-pause-stuck` | the lane clock pause case of design review finding 20, on the RTL (fails while the finding is open) and on the stuck-at-1 mutant (passes) |
+| `make formal-stop-seen`, `formal-stop-seen-trace`, `formal-stop-seen-damaged` | the lane 3 stop-seen mutant against the RTL on the read sub-assembly: the unbounded proof (undecided after 90 minutes on the fixed RTL, so it fails), the 62-step trace where the mutant differs from the lane write side as frozen before finding 20, and the check failing on a lane that never arms |
+| `make bench-clock-pause`, `bench-clock-pause-stuck` | the lane clock pause case of design review finding 20 alone, on the RTL and on the stuck-at-1 mutant (both pass) |
 | `make handoff` | the hand-off views into `build/handoff`: GDS, LEF abstract, Liberty per corner, netlists, SPEF, SDC per mode, the Gray bus report and a manifest, each view checked |
 | `make reports-damaged`, `scan-sim-damaged`, `xcheck-damaged`, `pass-check-damaged`, `check-floorplan-damaged`, `handoff-check-damaged` | each own check run on a damaged input, where it must fail |
 
