@@ -130,3 +130,81 @@ is gone:
 The ECO stage took 4,297 s in all, two extractions and four timing sessions
 included. This is the first run in which the ECO's repair is seen through
 routing.
+
+Ten worst func setup paths at SS on the final database (``make
+report-worst-setup``, flow constraints, extracted). Route 1's ten worst were
+all ``pass_in`` to the north pass-through stage (+6.9 to +16.1 ps); here the
+register read mux of the core registers leads:
+
+.. code-block:: text
+
+   rank  slack ps  start unit               end unit                 endpoint
+   1         19.1  u_core_registers         u_core_registers         u_core_registers/ack_rdata[10]$_SDFFCE_PN0P_/D
+   2         24.3  port scan_in[0]          u_health                 u_health/telem_word[3]$_DFFE_PP_/SI
+   3         24.3  u_core_registers         u_core_registers         u_core_registers/ack_rdata[1]$_SDFFCE_PN0P_/D
+   4         48.6  port scan_in[6]          u_telemetry_fifo         u_telemetry_fifo/u_wptr_sync/meta[3]$_DFF_P_/SI
+   5         49.1  u_core_registers         u_core_registers         u_core_registers/ack_rdata[6]$_SDFFCE_PN0P_/D
+   6         59.6  u_core_registers         u_core_registers         u_core_registers/ack_rdata[12]$_SDFFCE_PN0P_/D
+   7         61.6  u_core_registers         u_core_registers         u_core_registers/ack_rdata[15]$_SDFFCE_PN0P_/D
+   8         64.8  u_read_control           u_read_control           u_read_control/g_lane[0].not_empty_q$_SDFF_PP0_/D
+   9         66.0  u_core_registers         u_core_registers         u_core_registers/ack_rdata[2]$_SDFFCE_PN0P_/D
+   10        68.4  port scan_in[3]          u_health                 u_health/telem_word[29]$_DFFE_PP_/SI
+
+Clock trees at SS on the final database (``make report-clock-tree``, SRAM
+clock pins counted): every tree passes the 350 ps and 80 ps limits.
+
+.. code-block:: text
+
+   tree      registers macros insertion    skew  result
+   core_clk       7428     12     342.1    62.2  pass
+   rx_clk_0       1088      2     147.4    19.3  pass
+   rx_clk_1       1088      2     147.5    21.7  pass
+   rx_clk_2       1088      2     152.2    22.5  pass
+   rx_clk_3       1088      2     148.1    20.2  pass
+   rx_clk_4       1088      2     166.8    22.9  pass
+   apb_clk         377      0     142.8    20.5  pass
+
+The core tree is 342.1 ps at SS (route 1: 339.6 ps), 7.9 ps under its limit,
+and its skew rose from 49.4 to 62.2 ps. At FF the core tree is 223.0 ps with
+54.9 ps of skew.
+
+Sign-off
+--------
+
+After finishing (576 s), ``make signoff`` ran ``signoff run --record``. At
+landing these groups had ended:
+
+.. code-block:: text
+
+   PASS  lock, placement, size, structure, design, grid, equiv, bench, macros,
+         coverage, crossings, lvs, parasitics, corners, power, ir, rtl
+   FAIL  electrical   13 of 15 items passed
+         fail pending/slew/*: nothing fails under the pending row spree_lhm:electrical:slew/*: remove the row
+         fail pending/port_buffers: nothing fails under the pending row spree_lhm:electrical:port_buffers: remove the row
+   FAIL  slack        42 of 44 items passed
+         fail pending/hold/*: nothing fails under the pending row spree_lhm:slack:hold/*: remove the row
+         fail pending/output_hold/shift/*: nothing fails under the pending row spree_lhm:slack:output_hold/shift/*: remove the row
+
+Every one of route 1's four misses now passes, and slack and electrical fail
+only because the pending rows were still listed. The rows are removed from
+``signoff/pending`` (which is now gone). The worst paths in the sign-off's own
+reports (``build/signoff/full/timing``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup SS / TT / FF (ps)
+     - Hold SS / TT / FF (ps)
+   * - func
+     - +18.3 / +185.0 / +239.8
+     - +16.6 / +9.1 / +4.0
+   * - shift
+     - +104.8 / +214.1 / +268.6
+     - +16.6 / +9.1 / +4.0
+
+Route 1 had func setup +2.4 ps at SS, func hold -70.8 ps and shift hold
+-236.3 ps. The groups still running at landing (drc, gatesim, routing,
+antenna, clocks, sdc, constrained, exceptions and the rest) and the own
+checks after them are not recorded here, and a sign-off with the pending
+rows removed has not been run. Until it has, the block is not signed off.

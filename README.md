@@ -23,9 +23,9 @@ The design is **not signed off**. The last full sign-off is still the first
 routed pass (run "route 1", commit b1e571e, `signoff run` with `--record`),
 which ended SIGNOFF FAIL on slack and electrical alone, with 26 checks passed
 (DRC, LVS, routing, IR, clocks, crossings, equivalence, gate simulation among
-them). Its misses stand in `signoff/pending`: hold at the scan inputs, output
-hold in shift, slew on the unbuffered scan control nets and on long nets, and
-the scan ports' input buffers.
+them). Its misses were hold at the scan inputs, output hold in shift, slew on
+the unbuffered scan control nets and on long nets, and the scan ports' input
+buffers; route 4 shows all four passing (below).
 
 The RTL is frozen, and the outline with it (die 240.006 x 122.003 um, core
 235.926 x 117.720 um, set explicitly in the flow and held by the floorplan
@@ -68,26 +68,31 @@ modes on one patch and routed it with 0 violations, and the block measured
 again after it: func setup +19.1 ps and hold +2.5 ps, shift setup +109.6 ps and
 hold +6.2 ps, no slew pin over the limit (flow constraints, extracted).
 
-The last full sign-off is still route 1's, and `signoff/pending` keeps its
-four rows until a sign-off shows them passing.
+Route 4's sign-off (`signoff run --record` inside its `make signoff`) found
+nothing failing under any of route 1's four pending rows: hold at the scan
+inputs, output hold in shift, slew, and the scan ports' input buffers all
+pass, and slack and electrical failed only because those rows were still
+listed ("nothing fails under the pending row: remove the row"). The rows are
+removed. A sign-off with them removed has not been run yet, so the block is
+not signed off; see runs/route-4.rst for what the run showed.
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
 | Throughput (`bench_words_per_kcycle`) | 781 or more | 781.25 | CI at 2d52b69 |
 | Rescore time from `telem_tlast` | 300 core cycles or less | 265 ns to `irq` at the pin, 282 core cycles with the interrupt crossing | bench `test=scoring` |
-| Bench, gate simulation, equivalence | pass | 12 runs pass on RTL (CI at 2d52b69); on the synthesized and final netlists, equivalence and RTL checks in route 1 | CI at 2d52b69; sign-off, route 1 |
+| Bench, gate simulation, equivalence | pass | 12 runs pass on RTL; equivalence and RTL checks pass on the synthesized and final netlists; gate simulation in route 1 | CI at 2d52b69; sign-off, route 4 (f160a42, ECO ff367ca); route 1 |
 | Coverage | 90% of lines and branches | 100% and 100%, one reasoned exclusion | CI at 2d52b69 |
 | Mutants | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | CI at 2d52b69 |
-| Setup at SS, func | met | met (worst +2.4 ps) | sign-off, route 1 |
-| Hold at FF and SS, func | met | 14 scan inputs miss, worst -70.8 ps at SS; all functional paths met | sign-off, route 1 |
-| Hold in shift | met | 12 scan inputs and 38 outputs miss, worst -155 ps (SI) and -61 ps (outputs) at FF | sign-off, route 1 |
-| Clock tree insertion, registers and SRAM pins | 350 ps or less | core 339.6 ps at SS, 218.1 at FF; lanes 156.9 to 174.7; apb 141.7 | `make report-clock-tree`, route 1 |
-| Clock tree skew | 80 ps or less | core 49.4 ps at SS; lanes 19.0 to 20.7; apb 16.2 | `make report-clock-tree`, route 1 |
+| Setup at SS, func | met | met (worst +18.3 ps; TT +185.0, FF +239.8) | sign-off timing reports, route 4 |
+| Hold at FF and SS, func | met | met (worst +16.6 ps at SS, +4.0 at FF; route 1 missed by 70.8 ps at the scan inputs) | sign-off timing reports, route 4 |
+| Hold in shift | met | met (setup +104.8 ps at SS; hold +16.6 at SS, +4.0 at FF; route 1 missed by 236 ps) | sign-off timing reports, route 4 |
+| Clock tree insertion, registers and SRAM pins | 350 ps or less | core 342.1 ps at SS, 223.0 at FF; lanes 147.4 to 166.8; apb 142.8 | `make report-clock-tree`, route 4 |
+| Clock tree skew | 80 ps or less | core 62.2 ps at SS; lanes 19.3 to 22.9; apb 20.5 | `make report-clock-tree`, route 4 |
 | Gray buses, 17 | 500 ps, 100 ps spread | 145.9 ps, 50.8 ps spread at SS | `make report-gray`, route 1 |
 | SLVT share | 35% or less | 24.9% of 80,584 logic cells | `make report-cells`, route 1 |
-| Static IR drop | 3% or less | 2.39% (16.7 mV) | sign-off, route 1 |
-| DRC, LVS | no error beyond a stock block's | 0 DRC violations (31,661 markers in 16 rules that stock blocks break too, not judged); LVS passes; 0 router markers | sign-off, route 1 |
-| Global routing overflow | 0 | 0 | route 1; route 3 at 89563cd (runs/route-3-grt.png) |
+| Static IR drop | 3% or less | 2.39% (16.7 mV) in route 1; the ir check passes in route 4 | sign-off, route 1 and route 4 |
+| DRC, LVS | no error beyond a stock block's | route 1: 0 DRC violations (31,661 markers in 16 rules that stock blocks break too, not judged); LVS passes in route 4; 0 router markers after route 4's ECO | sign-off, route 1 and route 4 |
+| Global routing overflow | 0 | 0 (26.8% of the resources) | route 4 (runs/route-4-grt.png) |
 | Scan shift through 16 chains | pass | pass, lengths 742 to 1,086 | `make scan-sim`, route 1 |
 | Pass-through, two `core_clk` stages | 520 of 520 bits | 520 of 520 | `make pass-check`, route 1 netlist |
 | Four-state reset, to the first failover request | no control output unknown | pass (epoch 1, map 68c at 1,700 ns) | `make xcheck` at 2b9314a |
@@ -107,8 +112,8 @@ Open, and the next work:
 - the unbounded formal proof for the stop-seen mutant on the fixed RTL was
   undecided after 90 minutes (`make formal-stop-seen` fails); the mutant is
   not in the current draw;
-- route 1's misses stay in `signoff/pending` until a sign-off shows them
-  passing;
+- one `signoff run --record` on route 4's database with the pending rows
+  removed, for SIGNOFF PASS, then the release run;
 - release 1.0 is not made.
 
 ## Using it
