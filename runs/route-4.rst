@@ -177,7 +177,8 @@ landing these groups had ended:
 .. code-block:: text
 
    PASS  lock, placement, size, structure, design, grid, equiv, bench, macros,
-         coverage, crossings, lvs, parasitics, corners, power, ir, rtl
+         coverage, crossings, lvs, parasitics, corners, power, ir, rtl,
+         routing, gatesim, drc, mutants
    FAIL  electrical   13 of 15 items passed
          fail pending/slew/*: nothing fails under the pending row spree_lhm:electrical:slew/*: remove the row
          fail pending/port_buffers: nothing fails under the pending row spree_lhm:electrical:port_buffers: remove the row
@@ -204,7 +205,7 @@ reports (``build/signoff/full/timing``):
      - +16.6 / +9.1 / +4.0
 
 Route 1 had func setup +2.4 ps at SS, func hold -70.8 ps and shift hold
--236.3 ps. The groups still running at landing (drc, gatesim, routing,
-antenna, clocks, sdc, constrained, exceptions and the rest) and the own
+-236.3 ps. The groups still running at landing (antenna, clocks, sdc,
+constrained, exceptions and the rest) and the own
 checks after them are not recorded here, and a sign-off with the pending
 rows removed has not been run. Until it has, the block is not signed off.

@@ -80,7 +80,7 @@ not signed off; see runs/route-4.rst for what the run showed.
 |---|---|---|---|
 | Throughput (`bench_words_per_kcycle`) | 781 or more | 781.25 | CI at 2d52b69 |
 | Rescore time from `telem_tlast` | 300 core cycles or less | 265 ns to `irq` at the pin, 282 core cycles with the interrupt crossing | bench `test=scoring` |
-| Bench, gate simulation, equivalence | pass | 12 runs pass on RTL; equivalence and RTL checks pass on the synthesized and final netlists; gate simulation in route 1 | CI at 2d52b69; sign-off, route 4 (f160a42, ECO ff367ca); route 1 |
+| Bench, gate simulation, equivalence | pass | 12 runs pass on RTL; equivalence, RTL and gate simulation checks pass on the synthesized and final netlists | CI at 2d52b69; sign-off, route 4 (f160a42, ECO ff367ca); route 1 |
 | Coverage | 90% of lines and branches | 100% and 100%, one reasoned exclusion | CI at 2d52b69 |
 | Mutants | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | CI at 2d52b69 |
 | Setup at SS, func | met | met (worst +18.3 ps; TT +185.0, FF +239.8) | sign-off timing reports, route 4 |
@@ -91,7 +91,7 @@ not signed off; see runs/route-4.rst for what the run showed.
 | Gray buses, 17 | 500 ps, 100 ps spread | 145.9 ps, 50.8 ps spread at SS | `make report-gray`, route 1 |
 | SLVT share | 35% or less | 24.9% of 80,584 logic cells | `make report-cells`, route 1 |
 | Static IR drop | 3% or less | 2.39% (16.7 mV) in route 1; the ir check passes in route 4 | sign-off, route 1 and route 4 |
-| DRC, LVS | no error beyond a stock block's | route 1: 0 DRC violations (31,661 markers in 16 rules that stock blocks break too, not judged); LVS passes in route 4; 0 router markers after route 4's ECO | sign-off, route 1 and route 4 |
+| DRC, LVS | no error beyond a stock block's | the drc and lvs checks pass in route 4 (route 1: 0 DRC violations, 31,661 markers in 16 rules that stock blocks break too, not judged); 0 router markers after route 4's ECO | sign-off, route 4 |
 | Global routing overflow | 0 | 0 (26.8% of the resources) | route 4 (runs/route-4-grt.png) |
 | Scan shift through 16 chains | pass | pass, lengths 742 to 1,086 | `make scan-sim`, route 1 |
 | Pass-through, two `core_clk` stages | 520 of 520 bits | 520 of 520 | `make pass-check`, route 1 netlist |
