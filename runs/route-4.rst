@@ -188,7 +188,7 @@ landing these groups had ended:
 
 Every one of route 1's four misses now passes, and slack and electrical fail
 only because the pending rows were still listed. The rows are removed from
-``signoff/pending`` (which is now gone). The worst paths in the sign-off's own
+``signoff/pending``, which now holds only the project's own open item (the stop-seen proof). The worst paths in the sign-off's own
 reports (``build/signoff/full/timing``):
 
 .. list-table::

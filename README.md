@@ -8,13 +8,14 @@ from their five recovered clocks into one 1.0625 GHz core clock through
 lanes into a 512-bit word for the FEC decoder. Beside the datapath it keeps a
 96-sample health history per lane, fits error, laser bias and receive power
 trends, and asks the far end to move a failing wavelength to the spare. It is
-one flat block in ASAP7 with 12 SRAM macros and about 81,000 placed cells.
+one flat block in ASAP7 with 12 SRAM macros and about 81,000 placed cells (route 1).
 
 ![Routed block, M2 to M7](runs/routed.png)
 
-The routed block (route 1, the latest routed database): the pass-through's vertical bus on M7 fills the
-east column, M6 carries the crossbar and health logic across the centre band,
-and the lane tiles lie along the south edge under their RAM pairs.
+The routed block (route 4, f160a42 with the ECO of ff367ca, drawn from its
+final GDS): the pass-through's vertical bus on M7 fills the east column, M6
+carries the crossbar and health logic across the north half, and the lane
+tiles lie along the south edge under their RAM pairs.
 runs/placed.png shows the placement with one colour per unit.
 
 ## Status
@@ -29,9 +30,11 @@ buffers; route 4 shows all four passing (below).
 
 The RTL is frozen, and the outline with it (die 240.006 x 122.003 um, core
 235.926 x 117.720 um, set explicitly in the flow and held by the floorplan
-check). The one change after the freeze clears the last requested failover
-epoch on a reset of the whole block, so no control output is unknown after
-power-up (design review, section First full pass).
+check). Two changes followed the freeze, each answering a design review
+finding (section First full pass): a reset of the whole block clears the last
+requested failover epoch, so no control output is unknown after power-up, and
+the lane write side counts a stop request seen while the core is down
+(finding 20, below).
 
 Route 2 carried the fixes for every class of route 1's misses: the scan
 controls buffered, input buffers on the scan inputs, a 25% slew margin, and a
