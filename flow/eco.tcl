@@ -77,6 +77,84 @@ proc slack_summary {label} {
 }
 
 set report [open $::env(ECO_REPORT) a]
+
+# GRAY BUSES
+# The specification allows 100 ps between the delays of a Gray bus's bits to the first synchronizer stage, a
+# spread that no timing repair sees (route 4 came out at 100.1 ps). In func, a bus wider than 85 ps at SS has its
+# late bits held by set_max_delay from their source registers' clock pins to its earliest bit plus 85 ps, which
+# is tighter than the SDC's bound on those paths, and setup repair then speeds them up. The pin-to-pin bound
+# outranks the SDC's clock-to-pin one. The measuring session writes the bounds, the repairing session reads them.
+set gray_target 85.0
+set gray_bounds [file rootname $spef].gray.sdc
+
+proc gray_bus_bits {} {
+  set widths {u_read_control/u_wptr_sync 7 u_health/u_error_sync 16}
+  set buses [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {![regexp {^(.*/u_(?:wptr|rptr|error)_sync)/meta(?:\[(\d+)\])?\$} $name -> cell index]} {
+      continue
+    }
+    if {$index eq ""} {
+      set index 0
+    }
+    set slice [expr {[dict exists $widths $cell] ? $index / [dict get $widths $cell] : 0}]
+    dict lappend buses "$cell $slice" [$inst getName]
+  }
+  return $buses
+}
+
+proc gray_bus_spreads {report label} {
+  set bounds {}
+  set buses [gray_bus_bits]
+  if {[dict size $buses] != 17} {
+    error "eco: [dict size $buses] Gray buses found, 17 expected"
+  }
+  dict for {bus stages} $buses {
+    set delays [dict create]
+    foreach stage $stages {
+      set pin [get_pins "$stage/D"]
+      set path [lindex [find_timing_paths -to $pin -path_delay max -corner slow] 0]
+      if {$path eq ""} {
+        error "eco: no timing path to $stage/D"
+      }
+      set source "[[sta::sta_to_db_inst [[get_property $path startpoint] instance]] getName]/CLK"
+      set arrival [get_property [lindex [get_property $path points] end] arrival]
+      set delay [expr {$arrival - [get_property [get_pins $source] arrival_max_rise]}]
+      dict set delays $stage [list $delay $source]
+    }
+    set values [lmap {stage entry} $delays {lindex $entry 0}]
+    set earliest [tcl::mathfunc::min {*}$values]
+    set spread [expr {[tcl::mathfunc::max {*}$values] - $earliest}]
+    set late 0
+    if {$spread > $::gray_target} {
+      dict for {stage entry} $delays {
+        lassign $entry delay source
+        if {$delay > $earliest + $::gray_target} {
+          lappend bounds [format "set_max_delay %.1f -ignore_clock_latency -from \[get_pins {%s}\] -to \[get_pins {%s/D}\]" \
+            [expr {$earliest + $::gray_target}] $source $stage]
+          incr late
+        }
+      }
+    }
+    puts $report [format "%-8s %-32s %2d bits  spread %6.1f ps at SS%s" $label $bus [dict size $delays] $spread \
+      [expr {$late ? ", $late late bits held to [format %.1f [expr {$earliest + $::gray_target}]] ps" : ""}]]
+  }
+  return $bounds
+}
+
+set gray_miss 0
+if {$mode eq "func" && $::env(ECO_PHASE) eq "measure"} {
+  set bounds [gray_bus_spreads $report gray]
+  set gray_miss [expr {[llength $bounds] > 0}]
+  set file [open $gray_bounds w]
+  puts -nonewline $file [join [concat $bounds {{}}] "\n"]
+  close $file
+}
+if {$mode eq "func" && $::env(ECO_PHASE) eq "repair"} {
+  source $gray_bounds
+}
+
 set setup_miss [expr {[sta::worst_slack_cmd max] < 0}]
 set hold_miss [expr {[sta::worst_slack_cmd min] < 0}]
 set slew_miss [expr {[sta::max_slew_violation_count] > 0}]
@@ -85,7 +163,7 @@ if {$::env(ECO_PHASE) eq "measure"} {
   puts $report [slack_summary measured]
   close $report
   set decision [open $::env(ECO_DECISION) w]
-  puts $decision [expr {$setup_miss || $hold_miss || $slew_miss ? "repair" : "clean"}]
+  puts $decision [expr {$setup_miss || $hold_miss || $slew_miss || $gray_miss ? "repair" : "clean"}]
   close $decision
   report_checks -path_delay min -group_path_count 20 -format end > [file rootname $spef]_${mode}_hold_ends.txt
   report_check_types -max_slew -violators > [file rootname $spef]_${mode}_slew.txt
@@ -112,6 +190,9 @@ if {$hold_miss} {
 }
 if {$setup_miss} {
   repair_timing -setup -skip_last_gasp -verbose
+}
+if {$mode eq "func"} {
+  gray_bus_spreads $report repaired
 }
 
 set locked {}
