@@ -299,7 +299,8 @@ must not change before the block's own registers are clocked.
    * - ``scan_in[i]``, functional mode
      - west
      - chain i's clock (section Scan)
-     - 10% of that clock's period, since the pin is static outside shift
+     - 40% of that clock's period, with no setup check, since ``scan_en``
+       is 0 and no scan input reaches a register outside shift
    * - ``scan_out[i]``, functional mode
      - west
      - chain i's clock (section Scan)
@@ -317,7 +318,8 @@ The timing models give the same boundary as arcs, against the clock edge at
 the block's pin. On the hand-off trial at FF, for example, ``pass_in`` must be
 stable from 48 ps to 89 ps after the ``core_clk`` edge, and ``pass_out``
 changes up to 338 ps after it. The model check reports list these figures for
-a sample of every group.
+a sample of every group. The scan group is sampled at its outputs, since the
+scan inputs have no setup arc in functional mode.
 
 Pass-through
 ------------

@@ -696,9 +696,16 @@ both ends lie by the scan pins on the west edge.
 - ``scan_out[i]`` is driven by a buffer beside the chain's last flop, and
   ``scan_in[i]`` enters through a buffer by its pin.
 - In shift every port is timed against ``scan_clk`` at 40% of its period. In
-  functional mode each chain's ports are timed to the chain's own clock,
-  ``scan_out`` at 40% and ``scan_in`` at 10%, because a scan input is static
-  outside shift and its path carries the hold delay that shift needs.
+  functional mode each chain's ports are timed to the chain's own clock at
+  40%, and the scan inputs have no setup check there: ``scan_en`` is 0, so
+  every scan flop takes D and no scan input reaches a register. The
+  equivalence of the final netlist with the RTL, compared with ``scan_en``
+  and ``scan_mode`` at 0, shows it. Hold from the scan inputs stays checked.
+- The layout flow times the scan inputs in functional mode at 10%, with their
+  setup check, because their path carries the hold delay that shift needs (up
+  to 0.2 ns at FF on the core chains), and at 40% that delay missed setup by
+  0.15 ns at SS. Sign-off and the hand-off constraints read the 40% budget
+  and the exception on top of the flow's constraints.
 
 Chain ``i`` of ``N`` flops gives ``scan_out[i]`` equal to ``scan_in[i]``
 delayed by ``N`` shift cycles, inverted when ``N`` is odd.

@@ -13,7 +13,7 @@ gds = "build/flow/results/asap7/spree_lhm/base/6_final.gds"
 # MODES
 [[mode]]
 name = "func"
-sdc = ["constraints/func.sdc"]
+sdc = ["constraints/func.sdc", "constraints/func_scan_inputs.sdc"]
 
 [[mode]]
 name = "shift"

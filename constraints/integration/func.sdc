@@ -71,9 +71,8 @@ port_budget set_input_delay apb_clk 2000 \
 port_budget set_output_delay apb_clk 2000 [get_ports {apb_prdata* apb_pready apb_pslverr telem_tready irq}]
 
 # SCAN PORTS
-# The chains stay wired in functional mode, so each chain's ports are timed to its own clock, the outputs at 40% of
-# its period outside. A scan input is static here and toggles only in shift, so it gets 10%, which leaves room for
-# the hold delay that shift needs on the core chains' inputs.
+# The chains stay wired in functional mode, so each chain's ports are timed to its own clock at 40% of its period
+# outside.
 # Chains 0 to 9 are on core_clk, 10 to 14 on the lanes and 15 on apb_clk.
 foreach chain {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15} {
   if {$chain < 10} {
@@ -84,9 +83,13 @@ foreach chain {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15} {
     set clock apb_clk
   }
   set budget [expr {0.4 * [get_property [get_clocks $clock] period]}]
-  port_budget set_input_delay $clock [expr {0.1 * [get_property [get_clocks $clock] period]}] [get_ports "scan_in\[$chain\]"]
+  port_budget set_input_delay $clock $budget [get_ports "scan_in\[$chain\]"]
   port_budget set_output_delay $clock $budget [get_ports "scan_out\[$chain\]"]
 }
+
+# Functional mode holds scan_en at 0, so every scan flop takes D and no scan input reaches a register. Setup from
+# the scan inputs is therefore not checked in this mode; hold stays, as on every clocked port.
+set_false_path -setup -from [get_ports scan_in*]
 
 # RESETS
 # Each reset pin is asserted asynchronously into its own two-flop synchronizer, and release is resynchronized there.

@@ -150,7 +150,8 @@ if {$mode eq "func"} {
   write_timing_model -library_name spree_lhm_func_$corner -cell_name spree_lhm $model_file
   puts "wrote     $model_file ([expr {[clock seconds] - $start}] s)"
 
-  # One or more ports of each group: {port clock}
+  # One or more ports of each group: {port clock}. The scan inputs have no setup check in func, so the scan group
+  # is sampled at its outputs.
   set sample {
     rx_data_0[0] rx_clk_0   rx_data_2[64] rx_clk_2   rx_data_4[127] rx_clk_4   rx_valid_1 rx_clk_1   rx_valid_3 rx_clk_3
     fec_data[0] core_clk    fec_data[300] core_clk   fec_data[511] core_clk    fec_valid core_clk    fec_epoch[2] core_clk
@@ -162,7 +163,6 @@ if {$mode eq "func"} {
     apb_prdata[0] apb_clk   apb_prdata[31] apb_clk   apb_pready apb_clk        apb_pslverr apb_clk
     telem_tdata[0] apb_clk  telem_tdata[31] apb_clk  telem_tvalid apb_clk      telem_tlast apb_clk
     telem_tready apb_clk    irq apb_clk
-    scan_in[0] core_clk     scan_in[12] rx_clk_2     scan_in[15] apb_clk
     scan_out[0] core_clk    scan_out[12] rx_clk_2    scan_out[15] apb_clk
   }
   foreach {name clock} $sample {
