@@ -277,14 +277,25 @@ sign-off. Each change to the frozen RTL answers one finding in this table.
        happens to mend. With finding 20 fixed in the RTL, the narrow
        environment finds no difference through step 83 (30-minute limit), and
        the unbounded proof on the full model (``make formal-stop-seen``) was
-       still undecided after 90 minutes, so it fails and the mutant stays
-       listed as a survivor without a proof. The mutant draw of the fixed RTL
-       no longer holds it.
+       still undecided after 90 minutes. Two fixed schedules of the same full
+       model then showed that the proof cannot pass. On the release schedule
+       the fixed RTL still leaves lane 3 stopped, which is finding 21, and the
+       mutant mends it. On the overflow schedule a joining lane overflows
+       because the reference stops delivering words. The mutant arms again
+       before the stop request reaches it, acknowledges one lane cycle later,
+       and the lane joins the group one core cycle later (``in_group`` at
+       step 473). That difference needs no fault of the RTL, so the mutant is
+       not equivalent, and a bench case with that schedule would kill it. No
+       such case is written yet. The mutant draw of the fixed RTL no longer
+       holds it.
      - ``make formal-stop-seen-trace`` finds the difference against the
-       frozen copy in 62 steps (about 90 s); ``make formal-stop-seen`` (the
-       unbounded proof) is undecided and fails; ``make formal-stop-seen-damaged`` shows the check failing on a
-       lane that never arms. ``test=skew`` lets the spare overflow alone and
-       checks that it leaves and rejoins with no realign and no lost word.
+       frozen copy in 62 steps (about 90 s). ``make formal-stop-seen-overflow``
+       finds the difference on the fixed RTL at step 473 (35 minutes).
+       ``make formal-stop-seen`` (the unbounded proof) stays in as a listed
+       miss: it is undecided and fails, and the overflow trace shows that it
+       cannot pass. ``make formal-stop-seen-damaged`` shows the check failing
+       on a lane that never arms. ``test=skew`` lets the spare overflow alone
+       and checks that it leaves and rejoins with no realign and no lost word.
    * - 19
      - The sign-off's ``clock_skew_ns`` reads 320 ps against the 80 ps skew
        target, while the clock tree report gives at most 49 ps a tree.
@@ -334,6 +345,35 @@ sign-off. Each change to the frozen RTL answers one finding in this table.
        fault in the frozen copy (step 62); on the fixed RTL the same narrow
        environment found no difference through step 83 before its 30-minute
        limit.
+   * - 21
+     - A lane that read control releases and sends back to out within two
+       core cycles can stay stopped. Lane 3 is released as the reference and
+       samples the low stop request at one edge only. A realign command raises
+       the request again, the lane samples it high at its next edge, and its
+       clock then pauses for 18 core cycles (about 17 ns). During the pause
+       the lane's stop acknowledge is still high from before the release, so
+       read control counts its 15 settle cycles on it, makes the lane ready
+       and releases it again. The lane then sees low, high, low: it arms, is
+       disarmed while armed (so stop-seen is not set, since the flag is kept
+       only while stopped), and ends stopped with stop-seen clear and the
+       request low. It never arms again, read control holds it as the
+       reference, no row is read, and only a realign recovers.
+     - high
+     - Open. The fault is in the frozen RTL as fixed for finding 20, and its
+       fix is an RTL change after the freeze that needs a full run. A lane
+       write side that counts the stop request in every state (``stop_seen``
+       set from ``stop_sync`` whatever the write state, cleared on arming)
+       shows no difference on the release schedule through step 110. That
+       candidate was checked against this schedule only, not for its own
+       side effects, and it does not touch the overflow difference of
+       finding 18. The acknowledge that outlives the release is the other
+       place a fix could go.
+     - ``make formal-stop-seen-release`` finds the difference on the fixed
+       RTL at step 99 (90 s; ``row_valid``, ``row_count`` and ``row_group``
+       differ). The same run against the candidate copy (``run_task.sh release
+       1 fail FOLDER 1800 seen_any_state``, FOLDER an absolute path) fails as
+       it should, with PASS after 110 steps. No bench case covers the
+       schedule yet.
 
 Lesser points
 -------------

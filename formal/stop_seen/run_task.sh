@@ -1,5 +1,5 @@
 #!/bin/bash
-# Usage: run_task.sh TASK STUCK_VALUE pass|fail FOLDER TIMEOUT [before_fix]
+# Usage: run_task.sh TASK STUCK_VALUE pass|fail FOLDER TIMEOUT [before_fix|seen_any_state]
 set -u
 task=$1
 value=$2
@@ -18,6 +18,19 @@ if [ "${6:-}" = before_fix ]; then
     rtl/lane_write.v > "$original"
   if [ "$(diff rtl/lane_write.v "$original" | grep -c '^>')" != 1 ]; then
     echo "$task: the stop-seen line of rtl/lane_write.v was not found once, no copy before the fix"
+    exit 1
+  fi
+fi
+
+# COUNTED IN EVERY STATE
+# A copy that counts a stop request seen while armed or running as well. It has no difference on the release
+# schedule, so it shows the release target failing when the fault is absent.
+if [ "${6:-}" = seen_any_state ]; then
+  original=$folder/lane_write_seen_any_state.v
+  sed 's/stop_seen <= stopped & (stop_seen | stop_sync) & ~arm_now;/stop_seen <= (stop_seen | stop_sync) \& ~arm_now;/' \
+    rtl/lane_write.v > "$original"
+  if [ "$(diff rtl/lane_write.v "$original" | grep -c '^>')" != 1 ]; then
+    echo "$task: the stop-seen line of rtl/lane_write.v was not found once, no copy counted in every state"
     exit 1
   fi
 fi

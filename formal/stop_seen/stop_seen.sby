@@ -4,6 +4,8 @@ bmc full
 narrow
 nominal
 damaged narrow
+release
+overflow
 
 [options]
 prove: mode prove
@@ -15,6 +17,10 @@ nominal: mode bmc
 nominal: depth 400
 damaged: mode bmc
 damaged: depth 200
+release: mode bmc
+release: depth 110
+overflow: mode bmc
+overflow: depth 480
 multiclock on
 
 [engines]
@@ -23,11 +29,15 @@ bmc: abc bmc3
 narrow: abc bmc3
 nominal: abc bmc3
 damaged: abc bmc3
+release: abc bmc3
+overflow: abc bmc3
 
 [script]
 full: read_verilog -formal stop_seen_miter.v
 narrow: read_verilog -formal -DSTOP_SEEN_NARROW stop_seen_miter.v
 nominal: read_verilog -formal -DSTOP_SEEN_NARROW -DSTOP_SEEN_NOMINAL=8 stop_seen_miter.v
+release: read_verilog -formal -DSTOP_SEEN_RELEASE stop_seen_miter.v
+overflow: read_verilog -formal -DSTOP_SEEN_OVERFLOW stop_seen_miter.v
 read_verilog sync_cell.v lane_write.v read_control.v lane_write_mutated.v
 prep -top stop_seen_miter
 flatten

@@ -145,6 +145,67 @@ module stop_seen_miter (
     end
   endgenerate
 
+  // FIXED SCHEDULES
+  // Each schedule pins the clocks and most inputs to replay one known
+  // difference quickly. It only narrows the model, so a difference found on a
+  // schedule is a difference of the full model.
+`ifdef STOP_SEEN_RELEASE
+  `define STOP_SEEN_SCHEDULE
+`endif
+`ifdef STOP_SEEN_OVERFLOW
+  `define STOP_SEEN_SCHEDULE
+`endif
+
+`ifdef STOP_SEEN_SCHEDULE
+  reg [9:0] schedule_step;
+
+  initial schedule_step = 10'd0;
+
+  always @(posedge formal_timestep)
+    if (schedule_step != 10'h3ff)
+      schedule_step <= schedule_step + 10'd1;
+
+  wire       lane_step = ~schedule_step[0] && schedule_step >= 10'd2;
+  wire [9:0] step_before = schedule_step - 10'd1;
+`endif
+
+`ifdef STOP_SEEN_RELEASE
+  // Lane 3 alone. Read control releases it as the reference at step 43, it
+  // samples the release at step 44 only, and the realign command sends it
+  // back to out at step 45. Its clock then pauses from step 46 to step 82
+  // (18 core cycles), so read control makes the lane ready on the
+  // acknowledge it still holds from before the release and releases it again.
+  wire lane_3_step = lane_step && (schedule_step <= 10'd46 || schedule_step >= 10'd82);
+
+  always @* begin
+    assume (core_clk == schedule_step[0]);
+    assume (rx_clk == {1'b0, lane_3_step, 3'b000});
+    assume (core_release && rx_release == 5'b11111);
+    assume (realign_cmd == (schedule_step == 10'd44 || schedule_step == 10'd45));
+    assume (mapped == 5'd0 && marker_fail == 5'd0);
+    assume (locked[3] && word_valid[3]);
+    assume (heartbeat[3] == ~heartbeat_q[3]);
+  end
+`endif
+
+`ifdef STOP_SEEN_OVERFLOW
+  // Lanes 2 and 3, with a marker every eight words. Lane 2 becomes the
+  // reference and lane 3 joins in the window. Lane 2 stops delivering words
+  // from step 191, so the group stops short of the marker row and the
+  // joining lane 3 overflows. Lane 2 loses lock from step 325 and leaves, and
+  // lane 3 forms the group alone once it has drained.
+  always @* begin
+    assume (core_clk == schedule_step[0]);
+    assume (rx_clk == {1'b0, {2{lane_step}}, 2'b00});
+    assume (core_release && rx_release == 5'b11111);
+    assume (realign_cmd == 1'b0 && mapped == 5'd0 && marker_fail == 5'd0);
+    assume (word_valid[3] && word_valid[2] == (schedule_step < 10'd191));
+    assume (locked[3] && locked[2] == (schedule_step < 10'd325));
+    assume (heartbeat[3:2] == ~heartbeat_q[3:2]);
+    assume (word_marker[3:2] == ({2{step_before[3:0] < 4'd2 && schedule_step > 10'd2}} & word_valid[3:2] & locked[3:2]));
+  end
+`endif
+
   // BUFFER CONTENTS AT POWER-UP
   // Free, but the same in both copies.
   (* anyconst *) reg [319:0] initial_contents;
