@@ -5,7 +5,7 @@ import sys
 
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.M | re.S)
 CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(.*?)\s*\)\s*(?:,|$)", re.S)
-BUFFER_HOPS = 8
+BUFFER_HOPS = 16
 
 
 def fail(message):
@@ -53,7 +53,7 @@ def buffer_maps(instances):
     by_output = {}
     by_input = {}
     for name, instance in instances.items():
-        if instance["cell"].startswith("BUF") and "A" in instance["pins"] and "Y" in instance["pins"]:
+        if instance["cell"].startswith(("BUF", "HB")) and "A" in instance["pins"] and "Y" in instance["pins"]:
             by_output[instance["pins"]["Y"]] = instance["pins"]["A"]
             by_input.setdefault(instance["pins"]["A"], []).append(instance["pins"]["Y"])
     return by_output, by_input
