@@ -149,12 +149,12 @@ run reaches the clock tree, global routing and detailed routing.
      - not judged
      - route-3.rst
    * - route 4, clean clone
-     - f160a42, ECO from ff367ca
-     - ECO stage repaired and routed; sign-off below
-     - +19.1 (func, extracted, after the ECO); shift +109.6
+     - f160a42, ECO from ff367ca; sign-off at fd7cf5e
+     - full sign-off, SIGNOFF FAIL on sdc alone (scan inputs at 10% in func); own checks: Gray spread 100.1 ps at SS, scan check stopped on HB cells
+     - +18.3 (sign-off, func SS); shift +104.8
      - 0
-     - func +2.5, shift +6.2 after the ECO (-14.2 in shift before); 0 slew pins (6 before)
+     - +16.6 SS, +4.0 FF (sign-off, func); shift alike
      - 0
-     - 0 after detailed routing and after the ECO patch
-     - not judged
+     - 0 (sign-off drc; 30,846 markers in rules that stock blocks break too)
+     - 11,172 cells, 54.3% of the core
      - route-4.rst

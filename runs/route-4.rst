@@ -171,25 +171,38 @@ and its skew rose from 49.4 to 62.2 ps. At FF the core tree is 223.0 ps with
 Sign-off
 --------
 
-After finishing (576 s), ``make signoff`` ran ``signoff run --record``. At
-landing these groups had ended:
+After finishing (576 s), ``make signoff`` ran ``signoff run --record``. A
+first run found nothing failing under route 1's four pending rows (hold at
+the scan inputs, output hold in shift, slew, the scan ports' input buffers),
+and slack and electrical failed only because the rows were still listed. The
+rows were removed and ``make signoff`` was run again on the same database at
+fd7cf5e (every flow stage "inputs unchanged", 8,016 s for the sign-off and our
+own checks):
 
 .. code-block:: text
 
    PASS  lock, placement, size, structure, design, grid, equiv, bench, macros,
-         coverage, crossings, lvs, parasitics, corners, power, ir, rtl,
-         routing, gatesim, drc, mutants
-   FAIL  electrical   13 of 15 items passed
-         fail pending/slew/*: nothing fails under the pending row spree_lhm:electrical:slew/*: remove the row
-         fail pending/port_buffers: nothing fails under the pending row spree_lhm:electrical:port_buffers: remove the row
-   FAIL  slack        42 of 44 items passed
-         fail pending/hold/*: nothing fails under the pending row spree_lhm:slack:hold/*: remove the row
-         fail pending/output_hold/shift/*: nothing fails under the pending row spree_lhm:slack:output_hold/shift/*: remove the row
+         coverage, crossings, lvs, electrical, parasitics, slack, corners, rtl,
+         power, gatesim, drc, mutants, ir, routing, exceptions, clocks,
+         constrained, goals
+   FAIL  sdc          28 of 29 items passed, 3828 s
+         fail input_delay/func: scan_in[0], scan_in[1], scan_in[2] and 7 more: [0, 0.0941] ns against the
+         mean clock arrival at SS (min at most 0, max at least 0.3764); ...
+   SIGNOFF FAIL spree_lhm (not signed off): 27 passed; failed: sdc
 
-Every one of route 1's four misses now passes, and slack and electrical fail
-only because the pending rows were still listed. The rows are removed from
-``signoff/pending``, which now holds only the project's own open item (the stop-seen proof). The worst paths in the sign-off's own
-reports (``build/signoff/full/timing``):
+The locked limits give the scan ports 40% of their clock outside in every
+mode, and the flow's func constraints give the scan inputs 10%, a choice made
+in route 2 because the shift hold delay on them missed func setup at 40%.
+Route 1 had passed this item with the older constraints, and routes 2 and 3
+never reached sign-off, so the miss first showed here. Sign-off and hand-off
+now read ``constraints/func_scan_inputs.sdc`` after the flow's constraints
+(b37c346): 40% on every scan input, and no setup check from the scan inputs
+in func, where ``scan_en`` is 0 and no scan input reaches a register. With
+it, ``signoff run --only slack`` on this database passes (42 of 42 items),
+and the early check on the placed database passes sdc, constrained and
+exceptions.
+
+The sign-off's own worst paths (``build/signoff/full/timing``):
 
 .. list-table::
    :header-rows: 1
@@ -204,8 +217,43 @@ reports (``build/signoff/full/timing``):
      - +104.8 / +214.1 / +268.6
      - +16.6 / +9.1 / +4.0
 
-Route 1 had func setup +2.4 ps at SS, func hold -70.8 ps and shift hold
--236.3 ps. The groups still running at landing (antenna, clocks, sdc,
-constrained, exceptions and the rest) and the own
-checks after them are not recorded here, and a sign-off with the pending
-rows removed has not been run. Until it has, the block is not signed off.
+Other figures of the run: 81,669 placed cells, 599,396 um of wire, power
+114.4 mW at TT (73.3 mW in the SRAMs, an estimate on their typical-only
+views), static IR drop 2.35% (16.5 mV), DRC 0 violations with 30,846 markers
+in the rules that stock blocks break too, core clock arrival 285.2 ps at SS.
+``test=restripe`` passed on the RTL and, in gate simulation, on the
+synthesized and the final netlists from three random starts and from all
+ones, with no lost or repeated word.
+
+Our own checks after it:
+
+.. code-block:: text
+
+   gray_bus_report slow: FAIL: 17 Gray buses at slow, longest 207.2 ps (limit 500), widest spread 100.1 ps (limit 100), 1 problems
+   gray_bus_report fast: PASS: 17 Gray buses at fast, longest 104.4 ps (limit 500), widest spread 58.7 ps (limit 100)
+   clock_tree_report slow: PASS: 7 clock trees at slow with 22 SRAM clock pins, limits 350 ps insertion and 80 ps skew
+   cell_report: PASS: SLVT 24.8% of 81008 logic cells (limit 35%)
+   SCAN FAIL chain 0 first instance u_health/telem_word[3]$_DFFE_PP_ SI comes from net13429, not scan_in[0]
+   XCHECK failover request at 1700.000 ns: epoch 1, map 68c
+   PASS pass-through: 520 of 520 bits, two core_clk stages
+   func views SS / TT / FF: PASS;  shift views SS / TT / FF: PASS
+   make handoff: 2557 s, status 2 (stopped at its Gray bus report)
+
+- Gray buses: the lane 0 error counter spreads 100.1 ps at SS, 0.1 ps over the
+  specification's 100 ps (bit 5 at 190.8 ps, the earliest at 90.7 ps). Lane
+  3's error counter (93.6 ps) and lane 4's read pointer (93.0 ps) are close.
+  Route 1 had 50.8 ps at most; route 4's health logic spreads over the east
+  column (placement section above), which lengthens the error counter paths.
+  No stage of the flow sees the spread. The ECO stage now bounds the late
+  bits of any bus over 85 ps to its earliest bit plus 85 ps and lets setup
+  repair speed them up (e511027); on this database the repair session
+  estimated 80.9, 71.2 and 58.1 ps for the three buses.
+- Scan shift: the check stopped before simulating. It followed the scan input
+  through buffers only, and shift-mode hold repair had put HB4 delay cells on
+  ``scan_in[0]``'s path. The check now follows HB cells too (b7f0241); on this
+  netlist all 16 chains then shift with no mismatch (1,374 cycles), and the
+  damaged copy still fails chain 3 alone.
+- The hand-off stopped at its Gray bus report, so its model checks and
+  manifest did not run on route 4.
+
+Route 4 is not signed off. Route 5 (runs/route-5.rst) carries the three fixes.
