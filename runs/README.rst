@@ -158,3 +158,13 @@ run reaches the clock tree, global routing and detailed routing.
      - 0 (sign-off drc; 30,846 markers in rules that stock blocks break too)
      - 11,172 cells, 54.3% of the core
      - route-4.rst
+   * - route 5, clean clone
+     - fd7cf5e to routing; ECO and sign-off at b7f0241
+     - SIGNOFF PASS (28 passed); every own check and the hand-off pass
+     - +19.0 (sign-off, func SS); shift +104.7
+     - 0
+     - +16.6 SS, +4.0 FF (sign-off, func); shift alike
+     - 0
+     - 0 (sign-off drc; 30,843 markers in rules that stock blocks break too)
+     - 11,172 cells, 54.3% of the core
+     - route-5.rst
