@@ -3,16 +3,19 @@ Spree-LHM integration notes
 
 Spree-LHM is the receive-side lane health and failover monitor of one 400G port
 fiber, delivered as one flat hard block in ASAP7 (top ``spree_lhm``, 12 SRAM
-macros, about 81,000 placed cells). These notes are for the team that places it
+macros, about 81,700 placed cells). These notes are for the team that places it
 in the chip. They give what the top must know at the block's edge: the outline
 and pins, the supply, the clocks and resets, the port budgets, the sideband
 rules and the scan access. The behaviour behind the ports is in the Spree-LHM
 specification and the Spree-LHM interface.
 
-Every figure names the run that made it. "Route 1" is the first routed block
-(commit b1e571e) with its full sign-off. "Hand-off trial" is ``make handoff``
-run on the route 1 database. The block is not signed off yet (section
-Status), and the release run replaces all of these figures.
+The figures are from route 5, the final routed block, unless they name
+another run. Route 5 is a clean ``make signoff`` of the flow's inputs at
+commit b7f0241 with the full sign-off, our own reports and ``make handoff`` on
+its database. The route 5 run record says how the run was made. A few figures
+that route 5 did not measure are still from route 1 (commit b1e571e) or from
+its hand-off trial (``make handoff`` on the route 1 database), and they say
+so. The verdict and the open items are in section Status.
 
 Hand-off views
 --------------
@@ -69,7 +72,7 @@ Outline and layers
    :header-rows: 1
 
    * - Item
-     - Value (route 1)
+     - Value (route 5)
    * - Outline (LEF ``SIZE``)
      - 240.006 x 122.003 um, origin at the lower left corner
    * - Core
@@ -79,8 +82,9 @@ Outline and layers
    * - Signal routing inside
      - M2 to M7
    * - Obstructions
-     - M1 to M7 over the outline, so the top routes nothing over the block on
-       those layers
+     - M1 to M7 from x = 0 to 238.667 um over the full height, so the top
+       routes nothing over the block on those layers. The last 1.339 um by
+       the east edge is not covered, and we ask the top to leave it empty.
    * - M8 and M9
      - only the supply straps, which are pins. The rest of both layers is open
        to the top.
@@ -101,7 +105,7 @@ edge has no pins.
 
    * - Edge
      - Layers
-     - Pins, west to east or south to north (um along the edge)
+     - Pins, west to east or south to north (um along the edge, route 5)
    * - North (1,073 pins)
      - M5, M7
      - ``fov_req_*`` 8.2 to 14.4, ``fov_ack`` and ``fov_far_*`` 14.7 to 20.9,
@@ -125,12 +129,13 @@ edge has no pins.
      - M8, M9
      - ``VDD`` and ``VSS`` (section Supply)
 
-``pass_in`` and ``pass_out`` lie on the same x span, 520 bits in 33.2 um, so the
-pass-through bus enters at the north edge and leaves at the south edge in line,
-and the top can continue it straight on both sides. The hand-off reads the abstract back against the routed database and
-fails on any pin whose edge or layer breaks these rules, on a missing or extra
-pin, and on a supply pin off M8 and M9. On the hand-off trial all 2,404 pins
-passed.
+The positions are those of the route 5 abstract. ``pass_in`` and ``pass_out``
+lie on the same x span, 520 bits in 33.2 um, so the pass-through bus enters at
+the north edge and leaves at the south edge in line, and the top can continue
+it straight on both sides. The hand-off reads the abstract back against the
+routed database and fails on any pin whose edge or layer breaks these rules,
+on a missing or extra pin, and on a supply pin off M8 and M9. On the route 5
+hand-off all 2,404 pins passed.
 
 Supply
 ------
@@ -145,7 +150,7 @@ are pins too.
    * - Layer
      - Straps a net
      - Width, pitch (um)
-     - Position (um)
+     - Position (um, route 5)
    * - M9, vertical
      - 11 ``VDD``, 11 ``VSS``
      - 1.6, 21.6
@@ -156,14 +161,16 @@ are pins too.
      - 1.6, 21.6
      - ``VDD`` at y = 8.56 + 21.6 k, ``VSS`` at y = 5.36 + 21.6 k
 
-The top must feed every M9 strap, along its length, with the chip's bumps or
-its own M9 grid over the block. The block's static drop in the route 1
-sign-off was 2.39% (16.7 mV at 0.7 V, typical corner, sustained workload),
-computed with every M9 strap held ideal over its full length. The
+The straps are those of the route 5 abstract. The top must feed every M9
+strap, along its length, with the chip's bumps or its own M9 grid over the
+block. The block's static drop in the route 5 sign-off was 2.35% on ``VDD``
+(16.5 mV at 0.7 V, typical corner, sustained workload) and 2.32% on ``VSS``
+(16.3 mV), computed with every M9 strap held ideal over its full length. The
 specification's limit of 3% covers the whole path from the chip's supply to
-the cells, so the block uses 80% of it and leaves 0.61% (4.3 mV) for the
-chip's own drop up to the M9 straps. M9 is thin (0.4 ohm a square in
-sign-off), so feed points far apart along a strap use that share quickly.
+the cells, and the chip's own drop up to the M9 straps adds to the block's.
+The block uses 78% of the limit and leaves 0.65% (4.5 mV) for the chip. M9 is
+thin (0.4 ohm a square in sign-off), so feed points far apart along a strap
+use that share quickly.
 
 Clocks
 ------
@@ -178,27 +185,27 @@ tree. Insertion is the latest arrival at a register or SRAM clock pin.
    * - Clock
      - Pin
      - Period
-     - Insertion SS, skew SS (route 1)
-     - Insertion FF (route 1)
-     - Mean register arrival FF (sign-off, route 1)
+     - Insertion SS, skew SS (route 5)
+     - Insertion FF (route 5)
+     - Mean register arrival FF (sign-off, route 5)
    * - ``core_clk``
      - north, M7
      - 941 ps (1.0625 GHz)
-     - 339.6 ps, 49.4 ps
-     - 218.1 ps
-     - 178 ps
+     - 342.0 ps, 62.1 ps
+     - 222.9 ps
+     - 180 ps
    * - ``rx_clk_0`` to ``rx_clk_4``
      - south, M7, one a lane
      - 1204.5 ps (830.08 MHz +/-100 ppm)
-     - 156.9 to 174.7 ps, 19.0 to 20.7 ps
-     - 97.1 to 107.4 ps
-     - 75 to 86 ps
+     - 147.4 to 166.8 ps, 19.3 to 22.9 ps
+     - 92.9 to 104.7 ps
+     - 73 to 83 ps
    * - ``apb_clk``
      - west, M6
      - 5000 ps (200 MHz)
-     - 141.7 ps, 16.2 ps
-     - 89.1 ps
-     - 71 ps
+     - 142.8 ps, 20.5 ps
+     - 92.0 ps
+     - 74 ps
    * - ``scan_clk``
      - west, M4
      - 10000 ps (100 MHz)
@@ -206,15 +213,17 @@ tree. Insertion is the latest arrival at a register or SRAM clock pin.
      -
      -
 
-The insertion and skew are from the project's clock tree report and the mean
-arrivals from the sign-off, which counts a BUFx4 driver at each clock pin. Each
-port budget counts from the mean arrival of its clock at the block's registers
-(section Port budgets). A top register that exchanges data with the block must
-therefore be clocked about as late as the block's registers are: the top's tree
-should reach such a register later than it reaches the block's clock pin by
-the block's mean arrival at that corner. Each timing model carries the block's
-insertion on its clock pins (``min_clock_tree_path`` and
-``max_clock_tree_path``), which a top tree can balance against.
+The insertion and skew are from the project's clock tree report, SRAM clock
+pins counted, and the mean arrivals from the sign-off, which counts a BUFx4
+driver at each clock pin. The core tree is 8 ps under the specification's
+350 ps at SS. Each port budget counts from the mean arrival of its clock at
+the block's registers (section Port budgets). A top register that exchanges
+data with the block must therefore be clocked about as late as the block's
+registers are: the top's tree should reach such a register later than it
+reaches the block's clock pin by the block's mean arrival at that corner.
+Each timing model carries the block's insertion on its clock pins
+(``min_clock_tree_path`` and ``max_clock_tree_path``), which a top tree can
+balance against.
 
 Resets
 ------
@@ -315,9 +324,9 @@ must not change before the block's own registers are clocked.
      - 500 ps to the synchronizer
 
 The timing models give the same boundary as arcs, against the clock edge at
-the block's pin. On the hand-off trial at FF, for example, ``pass_in`` must be
-stable from 48 ps to 89 ps after the ``core_clk`` edge, and ``pass_out``
-changes up to 338 ps after it. The model check reports list these figures for
+the block's pin. In the route 5 model at FF, for example, ``pass_in`` must be
+stable from 99 ps to 133 ps after the ``core_clk`` edge, and ``pass_out``
+changes up to 260 ps after it. The model check reports list these figures for
 a sample of every group. The scan group is sampled at its outputs, since the
 scan inputs have no setup arc in functional mode.
 
@@ -396,9 +405,10 @@ controller, and Spree-LHM interface, section Requests that meet):
   the block's last requested epoch, so the block no longer knows which epochs
   it withdrew (Spree-LHM interface, section Failover sideband).
 
-The frozen RTL has that clear. The route 1 block predates it and keeps its last
-requested epoch through every reset, so its first request after power-up shows
-an unknown epoch in simulation. Views of the release run carry the clear.
+The frozen RTL has that clear, and route 5 is built from it. Route 1 predated
+it and kept its last requested epoch through every reset, so its first request
+after power-up showed an unknown epoch in simulation. On the route 5 RTL the
+first request after the resets carries epoch 1.
 
 Scan
 ----
@@ -432,7 +442,7 @@ stitched by location, so both ends of every chain lie by the west pins.
 
    * - Chains
      - Clock in functional mode
-     - Length (route 1)
+     - Length (route 5)
      - ``scan_out`` against ``scan_in``
    * - 0, 2, 5, 7
      - ``core_clk``
@@ -478,30 +488,31 @@ sign-off constraints:
    :header-rows: 1
 
    * - Clock
-     - SS late, early
-     - TT late, early
-     - FF late, early
+     - SS late, early (route 5)
+     - TT late, early (route 5)
+     - FF late, early (route 5)
    * - ``core_clk``
-     - 294.9, 245.6 ps
-     - 226.4, 189.3 ps
-     - 191.5, 157.7 ps
+     - 299.8, 259.2 ps
+     - 229.2, 198.1 ps
+     - 190.6, 164.8 ps
    * - ``rx_clk_0`` to ``rx_clk_4``
-     - 124.1 to 139.0, 97.3 to 107.3 ps
-     - 94.9 to 106.3, 75.6 to 83.2 ps
-     - 79.8 to 89.7, 63.4 to 69.5 ps
+     - 121.7 to 135.1, 97.0 to 107.9 ps
+     - 93.1 to 102.9, 75.2 to 83.4 ps
+     - 77.5 to 85.9, 63.2 to 69.8 ps
    * - ``apb_clk``
-     - 111.6, 90.5 ps
-     - 86.2, 70.6 ps
-     - 72.3, 59.5 ps
+     - 121.7, 96.5 ps
+     - 92.9, 75.1 ps
+     - 78.2, 63.0 ps
    * - ``scan_clk`` (shift)
-     - 282.9, 230.0 ps
-     - 236.2, 193.4 ps
-     - 209.7, 171.3 ps
+     - 350.5, 290.0 ps
+     - 257.7, 215.1 ps
+     - 207.7, 173.7 ps
 
-These arrivals are from the hand-off trial. On the route 1 block at SS the
-SS file gives exactly the sign-off's slack at every output. Inputs read 14 to
-85 ps more setup slack and up to 40 ps less hold slack than in the sign-off,
-which drives them through a BUFx2 where these files leave them ideal.
+These arrivals are from the route 5 hand-off. The comparison with the
+sign-off's slack was made on the route 1 block only. There the SS file gave
+exactly the sign-off's slack at every output, and the inputs read 14 to 85 ps
+more setup slack and up to 40 ps less hold slack than in the sign-off, which
+drives them through a BUFx2 where these files leave them ideal.
 
 Timing models
 -------------
@@ -513,7 +524,7 @@ case analysis and have no arcs, so there is no model for scan shift. ``VDD`` and
 ``VSS`` appear as pins without arcs.
 
 The hand-off checks every model in OpenSTA against the routed block at its
-corner, with the same SDC and SPEF: setup and hold at 23 inputs and the latest
+corner, with the same SDC and SPEF: setup and hold at 20 inputs and the latest
 clock-to-output at 20 outputs, covering every group of ports. The tolerance is
 10 ps.
 
@@ -521,36 +532,41 @@ clock-to-output at 20 outputs, covering every group of ports. The tolerance is
    :header-rows: 1
 
    * - Corner
-     - Arcs within 10 ps (hand-off trial)
+     - Arcs within 10 ps (route 5)
      - Worst difference
      - Earliest clock-to-output below the model's
    * - SS
-     - 66 of 66
-     - 4.4 ps
-     - up to 36.8 ps
+     - 60 of 60
+     - 7.2 ps
+     - up to 36.2 ps
    * - TT
-     - 66 of 66
-     - 4.7 ps
-     - up to 26.3 ps
+     - 60 of 60
+     - 8.8 ps
+     - up to 24.0 ps
    * - FF
-     - 66 of 66
-     - 5.4 ps
-     - up to 23.3 ps
+     - 60 of 60
+     - 9.6 ps
+     - up to 18.1 ps
+
+The worst difference at every corner is the latest clock-to-output of
+``scan_out[0]``, where the model is early by the figure shown. At FF it lies
+0.4 ps inside the tolerance.
 
 A copy of the SS model with one setup arc 60 ps longer fails the check on that
 arc, a copy of the abstract with one north pin on M6 fails the read-back, and a
 copy of the SPEF without the net at ``pass_in[259]`` fails both the netlist
-check and the timing session (``make handoff-check-damaged``).
+check and the timing session (``make handoff-check-damaged``). This was shown
+on the hand-off trial and was not repeated on route 5.
 
 Two things are left out of every model by ``write_timing_model``, and the top
 must allow for them:
 
 - The block's derates. The models hold nominal delays. With the derates of the
   SDC the block's own setup and hold margins at the sampled ports are up to
-  27 ps larger at SS, 20 ps at TT and 16 ps at FF.
+  28 ps larger at SS, 20 ps at TT and 17 ps at FF.
 - The earliest clock-to-output. An arc holds one figure, the latest, which a
   top also uses for hold. The block's earliest arrival at its outputs lies up
-  to 23.3 ps below it at FF, and up to 37.1 ps with the derates.
+  to 18.1 ps below it at FF, and up to 30.2 ps with the derates.
 
 We therefore ask the top to close hold across the block's edge in flat timing
 (the netlist, the SPEF and the SDC's exceptions) or with those margins added.
@@ -558,62 +574,95 @@ We therefore ask the top to close hold across the block's edge in flat timing
 Power
 -----
 
-The route 1 sign-off gave 114.6 mW for the sustained workload at the typical
+The route 5 sign-off gave 114.4 mW for the sustained workload at the typical
 corner, 73.3 mW of it in the 12 SRAM macros. The SRAM views are typical only
-and state their own figures, so the total is an estimate. Leakage was 1.8 mW
-at that corner.
+and state their own figures, so the total is an estimate. The activity comes
+from a simulation without cell delays, so glitch power is not counted either.
+Leakage was 1.8 mW at that corner.
 
 Status
 ------
 
-The block is not signed off. Route 1 passed 26 sign-off checks (DRC, LVS,
-routing, IR, clocks, crossings, equivalence and gate simulation among them) and
-failed on slack and electrical: hold at the scan inputs (worst -70.8 ps at SS
-in functional mode), hold at the outputs in shift (worst -61.4 ps at FF), and
-the slew of the unbuffered scan control nets. Functional setup and hold are met
-at SS, TT and FF on every functional path.
+Route 5 is signed off. The sign-off's verdict reads ``SIGNOFF PASS spree_lhm:
+28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record``.
+Setup and hold are met at SS, TT and FF in both modes. The worst paths are
++19.0 ps of setup at SS in functional mode and +4.0 ps of hold at FF in both
+modes. Our own checks on the same database passed too: Gray buses (widest
+spread 81.7 ps at SS against the specification's 100 ps), clock trees at both
+corners, SLVT share (24.8%), scan shift through all 16 chains (1,374 cycles,
+no mismatch), the reset X check and the pass-through check. These and the
+hand-off were run on the same database beside the sign-off, and the figures
+here are theirs. ``make signoff`` then repeats them into its own folders. When
+these notes were written the repeat had given the same Gray bus and slow clock
+tree reports and had not yet reached the hand-off.
 
 .. list-table::
    :header-rows: 1
 
-   * - Done on route 1
+   * - Done on route 5
      - Not done
    * - full sign-off in both modes, Gray bus and clock tree reports, scan shift
-       simulation through all 16 chains
+       simulation through all 16 chains, reset X and pass-through checks
      - scan capture timing, pattern generation
-   * - hand-off trial: every view written, abstract read back, three models
-       checked, damaged copies rejected (1,546 s with two jobs)
-     - flat timing of a top with the block
+   * - hand-off: every view written, abstract read back, netlist and SPEF
+       checked, three models checked (2,543 s)
+     - damaged copies of the views (last shown on the hand-off trial), flat
+       timing of a top with the block
    * - static IR drop with ideal supply at the M9 straps
      - drop with the chip's bumps and grid
 
-The release run will replace every figure in these notes. Its results go in
-this table.
+The block carries these open items, which the sign-off's pending list names
+as the project's own. They do not enter its verdict.
+
+- Design review finding 21 (high, open). A lane that read control releases
+  and sends back to out within two core cycles can stay stopped, with its
+  stop acknowledge left high from before the release. Read control then holds
+  it as the reference, no row is read, and only a realign recovers. The fault
+  is in the route 5 RTL. Its fix is an RTL change after the freeze and needs
+  a full run.
+- The unbounded formal proof that the lane 3 stop-seen mutant never differs
+  at the read sub-assembly's outputs is a listed miss. It was undecided after
+  90 minutes, and a fixed schedule shows that it cannot pass (the mutant's
+  lane joins the group one core cycle later after an overflow). No bench
+  case kills the mutant yet.
+
+The sign-off passed with these limits, which its notes state:
+
+- DRC ran on 65 of the die's 325 windows, and 30,843 markers in 16 rules that
+  stock blocks break too were not judged.
+- LVS traced metal and vias to the cells' pins, since ASAP7 has no LVS deck,
+  and took the SRAMs as their LEF pins.
+- Equivalence with the RTL was checked with ``scan_en`` and ``scan_mode`` at
+  0, and the scan outputs were not compared.
+- In shift the D inputs of the scan flops are cut as false paths, since
+  ``scan_en`` is 1 and they capture nothing. The sign-off does not prove
+  this exception, which rests on the scan flop's function.
+- Power and IR drop are estimates, because the SRAM views are typical only.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Route 1
-     - Release run
+     - Route 5
    * - Sign-off verdict
      - FAIL (slack, electrical)
-     - pending
+     - PASS (28 checks)
    * - Setup SS, hold FF, functional mode
      - +2.4 ps, -47.4 ps (scan inputs)
-     - pending
+     - +19.0 ps, +4.0 ps
    * - Hold in shift, worst
      - -236.3 ps at SS
-     - pending
+     - +4.0 ps at FF
    * - Clock insertion core SS / FF
      - 339.6 / 218.1 ps
-     - pending
+     - 342.0 / 222.9 ps
    * - Static IR drop
      - 2.39%
-     - pending
+     - 2.35%
    * - Power, sustained workload
      - 114.6 mW
-     - pending
+     - 114.4 mW
    * - Model check, worst arc SS / TT / FF
      - 4.4 / 4.7 / 5.4 ps
-     - pending
+     - 7.2 / 8.8 / 9.6 ps

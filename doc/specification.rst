@@ -753,3 +753,10 @@ the release of a core reset can leave its lane stopped until software realigns
 (Spree-LHM design review, finding 20). The lane write side now counts a stop
 request that it sees while ``core_up`` is low, and still arms only while
 ``core_up`` is high.
+
+A third finding on the frozen RTL is open (Spree-LHM design review, finding
+21). A lane that read control releases and sends back to out within two core
+cycles, while its clock pauses for about 17 ns, can stay stopped until
+software realigns, because its stop-seen flag is kept only while the lane is
+stopped. No change has been made for it. Its fix will be the third change
+after the freeze, with its own full run.
