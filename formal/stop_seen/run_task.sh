@@ -10,30 +10,25 @@ log=$folder/$task.log
 
 original=$PWD/rtl/lane_write.v
 
-# BEFORE THE FIX
-# The lane write side as frozen, before design review finding 20: stop-seen stays clear while core_up is low.
-if [ "${6:-}" = before_fix ]; then
-  original=$folder/lane_write_before_fix.v
-  sed 's/stop_seen <= stopped & (stop_seen | stop_sync) & ~arm_now;/stop_seen <= stopped \& core_up_sync \& (stop_seen | stop_sync) \& ~arm_now;/' \
-    rtl/lane_write.v > "$original"
+# VARIANTS OF THE LANE WRITE SIDE
+# Each copy differs from rtl/lane_write.v in its stop-seen line alone.
+stop_seen_line='stop_seen <= stopped & (stop_seen | stop_sync) & ~arm_now;'
+variant() {
+  original=$folder/lane_write_$1.v
+  sed "s/$stop_seen_line/$2/" rtl/lane_write.v > "$original"
   if [ "$(diff rtl/lane_write.v "$original" | grep -c '^>')" != 1 ]; then
-    echo "$task: the stop-seen line of rtl/lane_write.v was not found once, no copy before the fix"
+    echo "$task: the stop-seen line of rtl/lane_write.v was not found once, no copy $1"
     exit 1
   fi
-fi
+}
 
-# COUNTED IN EVERY STATE
-# A copy that counts a stop request seen while armed or running as well. It has no difference on the release
-# schedule, so it shows the release target failing when the fault is absent.
-if [ "${6:-}" = seen_any_state ]; then
-  original=$folder/lane_write_seen_any_state.v
-  sed 's/stop_seen <= stopped & (stop_seen | stop_sync) & ~arm_now;/stop_seen <= (stop_seen | stop_sync) \& ~arm_now;/' \
-    rtl/lane_write.v > "$original"
-  if [ "$(diff rtl/lane_write.v "$original" | grep -c '^>')" != 1 ]; then
-    echo "$task: the stop-seen line of rtl/lane_write.v was not found once, no copy counted in every state"
-    exit 1
-  fi
-fi
+case ${6:-} in
+  # The lane write side as frozen, before design review finding 20: stop-seen stays clear while core_up is low.
+  before_fix) variant before_fix 'stop_seen <= stopped \& core_up_sync \& (stop_seen | stop_sync) \& ~arm_now;' ;;
+  # A stop request seen while armed or running counts as well. It has no difference on the release schedule, so
+  # it shows the release target failing when the fault is absent.
+  seen_any_state) variant seen_any_state 'stop_seen <= (stop_seen | stop_sync) \& ~arm_now;' ;;
+esac
 
 python3 formal/stop_seen/make_mutant.py "$original" "$folder/lane_write_stuck_$value.v" --value "$value" || exit 1
 
