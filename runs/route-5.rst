@@ -127,9 +127,11 @@ random starts and from all ones, with no lost or repeated word.
 Own checks
 ----------
 
-``make signoff`` runs our own checks after the sign-off. They were also run
-beside the sign-off on the same database (``REPORTS_DIR=build/reports_early``,
-``HANDOFF_DIR=build/handoff_early``) so that their results were known early:
+``make signoff`` ran our own checks after the sign-off and ended with status 0
+(11,230 s from the resumption). They were also run beside the sign-off on the
+same database (``REPORTS_DIR=build/reports_early``,
+``HANDOFF_DIR=build/handoff_early``) so that their results were known early,
+and both gave these lines:
 
 .. code-block:: text
 
@@ -153,6 +155,13 @@ Clock trees at SS: core 342.0 ps insertion and 62.1 ps skew (222.9 ps and
 register read mux leads at +19.0 ps, then ``scan_in[0]`` (+24.3 ps, timed by
 the flow's constraints, which keep the scan inputs' setup check in func).
 The Gray buses at both corners are in runs/gray-buses.rst.
+
+Release run
+-----------
+
+``signoff run --release`` on the same database (10 threads, 2,544 s) ended
+``SIGNOFF PASS spree_lhm: 29 passed``, its record check 17 of 17 within 2% of
+runs/signoff.csv. No release is made, because of finding 21 below.
 
 What stays open
 ---------------

@@ -21,9 +21,10 @@ their RAM pairs. runs/placed.png shows the placement with one colour per unit.
 
 Route 5's `make signoff` ends **SIGNOFF PASS**: 28 checks passed and none
 failed (frozen, antenna, rebuilt, levels, faults and record had nothing to
-judge). Every own check passes on the same database: Gray buses, clock trees,
-the SLVT share, the scan shift, the four-state reset, the pass-through check
-and the hand-off views with their model checks. The figures below come from
+judge). Every own check that `make signoff` runs after it passes on the same
+database (status 0): Gray buses, clock trees, the SLVT share, the scan shift,
+the four-state reset, the pass-through check and the hand-off views with their
+model checks. The figures below come from
 that run: `make signoff FLOW_THREADS=14 SIGNOFF_THREADS=12
 SIGNOFF_ARGS=--record` in a clean clone with `build/` empty, started at
 fd7cf5e. After detailed routing it was stopped and resumed at b7f0241, and
@@ -51,9 +52,11 @@ Still open, in signoff/pending as the project's own rows:
   formal-stop-seen-overflow`, step 473), and no bench case kills it yet. The
   mutant is not in the sign-off's current draw.
 
-Release 1.0 is not made and nothing is tagged: the release run
-(`signoff run --release`) was still running at the time of writing, and a
-block with an open RTL fault (finding 21) is not released.
+The release run (`signoff run --release` on route 5's database) also ends
+SIGNOFF PASS, with its record check within 2% of runs/signoff.csv (17 of 17).
+Release 1.0 is still not made and nothing is tagged, because a block with an
+open RTL fault (finding 21) is not released. Its fix needs an RTL change and
+a full run, after which the release run is repeated.
 
 | Target | Goal | Measured (route 5 unless named) | Source |
 |---|---|---|---|
