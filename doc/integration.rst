@@ -592,9 +592,10 @@ spread 81.7 ps at SS against the specification's 100 ps), clock trees at both
 corners, SLVT share (24.8%), scan shift through all 16 chains (1,374 cycles,
 no mismatch), the reset X check and the pass-through check. These and the
 hand-off were run on the same database beside the sign-off, and the figures
-here are theirs. ``make signoff`` then repeats them into its own folders. When
-these notes were written the repeat had given the same Gray bus and slow clock
-tree reports and had not yet reached the hand-off.
+here are theirs. ``make signoff`` then ran them again after the sign-off with
+the same results and ended with status 0. The release run (``signoff run
+--release``) on the same database also passed, but no release is made while
+finding 21 below is open.
 
 .. list-table::
    :header-rows: 1
