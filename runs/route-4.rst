@@ -246,8 +246,8 @@ Our own checks after it:
   column (placement section above), which lengthens the error counter paths.
   No stage of the flow sees the spread. The ECO stage now bounds the late
   bits of any bus over 85 ps to its earliest bit plus 85 ps and lets setup
-  repair speed them up (e511027); on this database the repair session
-  estimated 80.9, 71.2 and 58.1 ps for the three buses.
+  repair speed them up (e511027); a trial repair session on this database,
+  not routed, estimated 80.9, 71.2 and 58.1 ps for the three buses.
 - Scan shift: the check stopped before simulating. It followed the scan input
   through buffers only, and shift-mode hold repair had put HB4 delay cells on
   ``scan_in[0]``'s path. The check now follows HB cells too (b7f0241); on this

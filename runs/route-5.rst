@@ -63,7 +63,10 @@ step found three buses over its 85 ps mark at SS, one late bit each:
    repair   func  11 cells new, resized or moved; 1479 nets routed again, 1458 of them beside the changes; 1 kept out of fences
    repair   shift 1 cells new, resized or moved; 111 nets routed again, 109 of them beside the changes; 1 kept out of fences
 
-Setup repair met the three bounds with 5 upsizings and 7 Vt swaps, and
+Setup repair resized 12 cells on the paths of the three late bits (5 upsized, 7 Vt swaps)
+and then reported ``RSZ-0062 Unable to repair all setup violations``, probably because the
+bound also takes the first stage's setup time, so it asks for a little more
+than the spread needs. The spreads still came out under 85 ps (table below).
 repair_design added 7 buffers for the slew pins. The patch routed in one
 attempt in 37 minutes (220 violations after the second iteration, 0 after the
 sixth), and the block measured on a fresh extraction:
