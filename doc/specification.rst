@@ -754,9 +754,12 @@ the release of a core reset can leave its lane stopped until software realigns
 request that it sees while ``core_up`` is low, and still arms only while
 ``core_up`` is high.
 
-A third finding on the frozen RTL is open (Spree-LHM design review, finding
-21). A lane that read control releases and sends back to out within two core
-cycles, while its clock pauses for about 17 ns, can stay stopped until
-software realigns, because its stop-seen flag is kept only while the lane is
-stopped. No change has been made for it. Its fix will be the third change
-after the freeze, with its own full run.
+The third change answers the review finding that a lane which read control
+releases and sends back to out within two core cycles, while its clock pauses
+for about 17 ns, can stay stopped until software realigns (Spree-LHM design
+review, finding 21). The lane write side kept its stop-seen flag only while
+the lane was stopped, so a request seen while armed was lost. It now counts a
+stop request in every write state and clears the flag only when the lane arms.
+A request seen while armed or running stops the lane in the same cycle, so
+the flag is never kept outside the stopped state. The change has its own full
+run.
