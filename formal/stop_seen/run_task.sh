@@ -1,18 +1,19 @@
 #!/bin/bash
-# Usage: run_task.sh TASK STUCK_VALUE pass|fail FOLDER TIMEOUT [before_fix|seen_any_state]
+# Usage: run_task.sh TASK STUCK_VALUE pass|fail FOLDER TIMEOUT [before_20|before_21]
 set -u
 task=$1
 value=$2
 expect=$3
-folder=$4
+folder=$(mkdir -p "$4" && cd "$4" && pwd) || exit 1
 limit=$5
-log=$folder/$task.log
+run=$task${6:+_$6}
+log=$folder/$run.log
 
 original=$PWD/rtl/lane_write.v
 
 # VARIANTS OF THE LANE WRITE SIDE
 # Each copy differs from rtl/lane_write.v in its stop-seen line alone.
-stop_seen_line='stop_seen <= stopped & (stop_seen | stop_sync) & ~arm_now;'
+stop_seen_line='stop_seen <= (stop_seen | stop_sync) & ~arm_now;'
 variant() {
   original=$folder/lane_write_$1.v
   sed "s/$stop_seen_line/$2/" rtl/lane_write.v > "$original"
@@ -23,33 +24,51 @@ variant() {
 }
 
 case ${6:-} in
-  # The lane write side as frozen, before design review finding 20: stop-seen stays clear while core_up is low.
-  before_fix) variant before_fix 'stop_seen <= stopped \& core_up_sync \& (stop_seen | stop_sync) \& ~arm_now;' ;;
-  # A stop request seen while armed or running counts as well. It has no difference on the release schedule, so
-  # it shows the release target failing when the fault is absent.
-  seen_any_state) variant seen_any_state 'stop_seen <= (stop_seen | stop_sync) \& ~arm_now;' ;;
+  # As frozen, before design review finding 20: stop-seen is kept only while stopped and core_up is high.
+  before_20) variant before_20 'stop_seen <= stopped \& core_up_sync \& (stop_seen | stop_sync) \& ~arm_now;' ;;
+  # As fixed for finding 20, before finding 21: stop-seen is kept only while stopped.
+  before_21) variant before_21 'stop_seen <= stopped \& (stop_seen | stop_sync) \& ~arm_now;' ;;
+  '') ;;
+  *) echo "$task: unknown copy '$6'"; exit 1 ;;
 esac
 
-python3 formal/stop_seen/make_mutant.py "$original" "$folder/lane_write_stuck_$value.v" --value "$value" || exit 1
+mutant=$folder/lane_write_${6:-current}_stuck_$value.v
+python3 formal/stop_seen/make_mutant.py "$original" "$mutant" --value "$value" || exit 1
 
-(cd formal/stop_seen && STOP_SEEN_ORIGINAL=$original STOP_SEEN_MUTANT=$folder/lane_write_stuck_$value.v \
-  timeout "$limit" sby -f -d "$folder/$task" stop_seen.sby "$task" > "$log" 2>&1)
+(cd formal/stop_seen && STOP_SEEN_ORIGINAL=$original STOP_SEEN_MUTANT=$mutant \
+  timeout "$limit" sby -f -d "$folder/$run" stop_seen.sby "$task" > "$log" 2>&1)
 status=$?
-result=$(cut -d' ' -f1 "$folder/$task/status" 2>/dev/null)
-trace=$(ls "$folder/$task"/engine_0/trace*.vcd 2>/dev/null | head -n 1)
+result=$(cut -d' ' -f1 "$folder/$run/status" 2>/dev/null)
+trace=$(ls "$folder/$run"/engine_0/trace*.vcd 2>/dev/null | head -n 1)
+mode=$(sed -n 's/^mode //p' "$folder/$run/config.sby" 2>/dev/null)
+depth=$(sed -n 's/^depth //p' "$folder/$run/config.sby" 2>/dev/null)
+seconds=$(grep -m1 -oE 'Elapsed clock time .*\(([0-9]+)\)' "$log" | grep -oE '[0-9]+\)$' | tr -d ')')
 
-# A pass needs PASS from sby; a failure needs FAIL with a trace. Anything else, a time-out included, fails.
+# A pass needs PASS from sby, and a bounded pass also needs every frame to the depth checked. A failure needs FAIL
+# with a trace. Anything else, a time-out included, fails.
 case $expect in
   pass)
     tail -n 4 "$log"
-    if [ $status -eq 0 ] && [ "$result" = PASS ]; then
-      echo "$task: PASS, the stuck-at-$value copy never differs at the sub-assembly outputs"
+    if [ $status -eq 0 ] && [ "$result" = PASS ] && [ "$mode" = prove ]; then
+      echo "$task: PASS in ${seconds:-?} s, the stuck-at-$value copy never differs at the sub-assembly outputs"
+      exit 0
+    fi
+    if [ $status -eq 0 ] && [ "$result" = PASS ] && [ "$mode" = bmc ] && [ -n "$depth" ] &&
+      grep -q "No output asserted in $depth frames" "$log"; then
+      echo "$task: PASS in ${seconds:-?} s, the stuck-at-$value copy does not differ at the sub-assembly outputs through step $depth"
       exit 0
     fi ;;
   fail)
     if [ $status -eq 2 ] && [ "$result" = FAIL ] && [ -n "$trace" ]; then
-      echo "$task: the stuck-at-$value copy differs, $(grep -m1 -o 'Assert failed in .*' "$log"), $(grep -m1 -oE 'step [0-9]+$' "$log"), trace $trace"
-      exit 0
+      # The assert line of the miter names the output that differs.
+      outputs=$(grep -oE 'Assert failed in stop_seen_miter: stop_seen_miter.v:[0-9]+' "$log" | grep -oE '[0-9]+$' |
+        sort -un | while read -r line; do
+          sed -n "${line}s/.*assert (\([a-z_]*\)_original.*/\1/p" "$folder/$run/src/stop_seen_miter.v"
+        done | paste -sd' ')
+      if [ -n "$outputs" ]; then
+        echo "$task: the stuck-at-$value copy differs at $(grep -m1 -oE 'step [0-9]+$' "$log") ($outputs) in ${seconds:-?} s, trace $trace"
+        exit 0
+      fi
     fi ;;
 esac
 echo "$task: expected $expect, got exit $status and result '${result:-none}', see $log"

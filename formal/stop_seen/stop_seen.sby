@@ -18,7 +18,7 @@ nominal: depth 400
 damaged: mode bmc
 damaged: depth 200
 release: mode bmc
-release: depth 110
+release: depth 160
 overflow: mode bmc
 overflow: depth 480
 multiclock on

@@ -146,8 +146,8 @@ module stop_seen_miter (
   endgenerate
 
   // FIXED SCHEDULES
-  // Each schedule pins the clocks and most inputs to replay one known
-  // difference quickly. It only narrows the model, so a difference found on a
+  // Each schedule pins the clocks and most inputs to one known case, which
+  // keeps a run short. It only narrows the model, so a difference found on a
   // schedule is a difference of the full model.
 `ifdef STOP_SEEN_RELEASE
   `define STOP_SEEN_SCHEDULE
