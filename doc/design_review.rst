@@ -279,23 +279,31 @@ sign-off. Each change to the frozen RTL answers one finding in this table.
        the unbounded proof on the full model (``make formal-stop-seen``) was
        still undecided after 90 minutes. Two fixed schedules of the same full
        model then showed that the proof cannot pass. On the release schedule
-       the fixed RTL still leaves lane 3 stopped, which is finding 21, and the
-       mutant mends it. On the overflow schedule a joining lane overflows
-       because the reference stops delivering words. The mutant arms again
-       before the stop request reaches it, acknowledges one lane cycle later,
-       and the lane joins the group one core cycle later (``in_group`` at
-       step 473). That difference needs no fault of the RTL, so the mutant is
-       not equivalent, and a bench case with that schedule would kill it. No
-       such case is written yet. The mutant draw of the fixed RTL no longer
-       holds it.
+       the RTL fixed for finding 20 still left lane 3 stopped, which is
+       finding 21, and the mutant mended it. On the overflow schedule a
+       joining lane overflows because the reference stops delivering words.
+       The mutant arms again before the stop request reaches it, acknowledges
+       one lane cycle later, and the lane joins the group one core cycle
+       later (``in_group`` at step 473). That difference needs no fault of
+       the RTL, so the mutant is not equivalent. A simulation of the whole
+       block on that schedule, with the mutant in lane 3 alone, showed the
+       lane ready two core cycles later (2,868.2 ns against 2,866.4 ns), but
+       both copies were released at the same edge and joined on the same
+       marker row, and ``fec_valid``, ``LANE_STATUS``, ``EVENT_COUNTS`` and
+       all 5,380 rows were the same. The difference reaches the ports only if
+       the lane becomes ready within two core cycles of the end of the join
+       window, and the specification fixes neither that latency nor the
+       window's placement, so no bench case is written for it. The mutant
+       draw of the current RTL does not hold it.
      - ``make formal-stop-seen-trace`` finds the difference against the
-       frozen copy in 62 steps (about 90 s). ``make formal-stop-seen-overflow``
-       finds the difference on the fixed RTL at step 473 (35 minutes).
-       ``make formal-stop-seen`` (the unbounded proof) stays in as a listed
-       miss: it is undecided and fails, and the overflow trace shows that it
-       cannot pass. ``make formal-stop-seen-damaged`` shows the check failing
-       on a lane that never arms. ``test=skew`` lets the spare overflow alone
-       and checks that it leaves and rejoins with no realign and no lost word.
+       frozen copy in 62 steps (about 60 s). ``make formal-stop-seen-overflow``
+       finds the difference on the RTL fixed for finding 21 at step 473
+       (1,994 s). ``make formal-stop-seen`` (the unbounded proof) stays in as
+       a listed miss: it is undecided and fails, and the overflow trace shows
+       that it cannot pass. ``make formal-stop-seen-damaged`` shows the check
+       failing on a lane that never arms (step 62). ``test=skew`` lets the
+       spare overflow alone and checks that it leaves and rejoins with no
+       realign and no lost word.
    * - 19
      - The sign-off's ``clock_skew_ns`` reads 320 ps against the 80 ps skew
        target, while the clock tree report gives at most 49 ps a tree.
@@ -359,21 +367,32 @@ sign-off. Each change to the frozen RTL answers one finding in this table.
        request low. It never arms again, read control holds it as the
        reference, no row is read, and only a realign recovers.
      - high
-     - Open. The fault is in the frozen RTL as fixed for finding 20, and its
-       fix is an RTL change after the freeze that needs a full run. A lane
-       write side that counts the stop request in every state (``stop_seen``
-       set from ``stop_sync`` whatever the write state, cleared on arming)
-       shows no difference on the release schedule through step 110. That
-       candidate was checked against this schedule only, not for its own
-       side effects, and it does not touch the overflow difference of
-       finding 18. The acknowledge that outlives the release is the other
-       place a fix could go.
-     - ``make formal-stop-seen-release`` finds the difference on the fixed
-       RTL at step 99 (90 s; ``row_valid``, ``row_count`` and ``row_group``
-       differ). The same run against the candidate copy (``run_task.sh release
-       1 fail FOLDER 1800 seen_any_state``, FOLDER an absolute path) fails as
-       it should, with PASS after 110 steps. No bench case covers the
-       schedule yet.
+     - Fixed in the lane write side, the third change after the freeze. The
+       lane counts a stop request in every write state and clears the flag
+       only when it arms (``stop_seen`` set from ``stop_sync`` whatever the
+       write state). A request seen while the lane is armed or running also
+       stops it in the same cycle, so the flag is never set outside the
+       stopped state and a lane that stopped by itself (overflow, lock loss)
+       still waits for a request. The lane in the schedule above now arms at
+       the second release.
+     - ``test=apb`` runs the schedule through the block's ports after its
+       register checks (``make bench-release-pause`` runs it alone as
+       ``test=release_pause``). Lanes 0 to 2 are dark, lane 3 is the
+       reference and lane 4 joins. In 40 trials, two realign commands 50 ns
+       apart meet a lane 3 clock stall that moves its release across the
+       second command in steps of 0.12 ns, and its clock then pauses for
+       24 ns. After each trial lane 3 must write again with no software
+       action, so that lane 4 joins within three marker periods, and at the
+       end every lane joins and 1,024 rows pass with no lost or repeated
+       word. On the lane write side before the fix the case fails at trial 16
+       (``LANE_STATUS`` 0x2318, lane 3 alone in the group), which ``make
+       bench-release-pause-before`` shows. About 10 of the 40 trials meet the
+       one-edge condition, so the case takes its aim from the RTL's command
+       and release latencies, and a change of a few core cycles there can
+       move every trial out of reach. ``make formal-stop-seen-release`` finds
+       no difference on the fixed RTL through step 160 (648 s), and ``make
+       formal-stop-seen-release-before`` finds the step-99 difference on the
+       copy before the fix (``rdata``, ``row_valid`` and ``row_group``).
 
 Lesser points
 -------------

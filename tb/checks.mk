@@ -109,3 +109,39 @@ $(CLOCK_PAUSE_STUCK)/Vspree_lhm_tb: $(RTL) $(MACRO_MODELS) $(CELL_MODELS) $(BENC
 
 bench-clock-pause-stuck: $(CLOCK_PAUSE_STUCK)/Vspree_lhm_tb
 	$(call clock_pause_run,$<,clock_pause_stuck_1)
+
+# LANE RELEASE AND PAUSE (design review, finding 21)
+RELEASE_PAUSE_DIR := $(BUILD)/bench_release_pause
+RELEASE_PAUSE_BEFORE := $(RELEASE_PAUSE_DIR)/before_21
+RELEASE_PAUSE_LINE := stop_seen <= (stop_seen | stop_sync) \& ~arm_now;
+
+.PHONY: bench-release-pause bench-release-pause-before
+
+define release_pause_run
+	@mkdir -p $(RELEASE_PAUSE_DIR)
+	@log=$(RELEASE_PAUSE_DIR)/$(2).log; \
+	timeout 300 $(1) +test=release_pause +period_ns=0.941 > $$log 2>&1; status=$$?; \
+	grep -E '^BENCH|\[release_pause\]' $$log | tail -n 5; \
+	result=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -n 1); \
+	if [ $$status -eq 0 ] && [ "$$result" = "BENCH PASS" ] && ! grep -q '^BENCH FAIL' $$log; then got=pass; \
+	elif [ $$status -le 1 ] && [ -n "$$result" ]; then got=fail; else got="exit $$status"; fi; \
+	if [ "$$got" = $(3) ]; then echo "$@: $$got as expected"; else echo "$@: expected $(3), got $$got, see $$log"; exit 1; fi
+endef
+
+bench-release-pause: $(BUILD)/sim/Vspree_lhm_tb
+	$(call release_pause_run,$<,release_pause,pass)
+
+# The lane write side as routed in route 5, before finding 21: the stop-seen flag is kept only while stopped.
+# The case must fail on it.
+$(RELEASE_PAUSE_BEFORE)/Vspree_lhm_tb: $(RTL) $(MACRO_MODELS) $(CELL_MODELS) $(BENCH)
+	mkdir -p $(RELEASE_PAUSE_BEFORE)
+	sed "s/$(RELEASE_PAUSE_LINE)/stop_seen <= stopped \& (stop_seen | stop_sync) \& ~arm_now;/" rtl/lane_write.v > $(RELEASE_PAUSE_BEFORE)/lane_write.v
+	@test "$$(diff rtl/lane_write.v $(RELEASE_PAUSE_BEFORE)/lane_write.v | grep -c '^>')" = 1 \
+	  || { echo "the stop-seen line of rtl/lane_write.v was not found once"; exit 1; }
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT --timescale 1ns/1fs -j $(THREADS) \
+	  --top-module spree_lhm_tb --Mdir $(RELEASE_PAUSE_BEFORE) -o Vspree_lhm_tb \
+	  $(filter-out rtl/lane_write.v,$(RTL)) $(RELEASE_PAUSE_BEFORE)/lane_write.v $(MACRO_MODELS) $(CELL_MODELS) $(BENCH) \
+	  > $(RELEASE_PAUSE_BEFORE)/build.log
+
+bench-release-pause-before: $(RELEASE_PAUSE_BEFORE)/Vspree_lhm_tb
+	$(call release_pause_run,$<,release_pause_before_21,fail)
