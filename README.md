@@ -120,8 +120,9 @@ protocol models.
 | `make report-worst-setup` | the ten worst func setup endpoints at SS with their start and end units, for the run records |
 | `make scan-sim`, `make xcheck` | scan shift simulation through all 16 chains of the final netlist, and the four-state reset simulation of the RTL up to the first failover request |
 | `make pass-check` | every one of the 520 pass-through bits runs through exactly two `core_clk` registers in the final netlist |
-| `make formal-stop-seen`, `formal-stop-seen-trace`, `formal-stop-seen-damaged`, `formal-stop-seen-release`, `formal-stop-seen-overflow` | the lane 3 stop-seen mutant against the RTL on the read sub-assembly: the unbounded proof (a listed miss: undecided after 90 minutes, and the overflow target shows that it cannot pass), the 62-step trace against the lane write side as frozen before finding 20, the check failing on a lane that never arms, the step-99 trace of design review finding 21 on the current RTL, and the step-473 difference after an overflow |
+| `make formal-stop-seen`, `formal-stop-seen-trace`, `formal-stop-seen-damaged`, `formal-stop-seen-release`, `formal-stop-seen-release-before`, `formal-stop-seen-overflow` | the lane 3 stop-seen mutant against the RTL on the read sub-assembly: the unbounded proof (a listed miss: undecided after 90 minutes, and the overflow target shows that it cannot pass), the 62-step trace against the lane write side as frozen before finding 20, the check failing on a lane that never arms, the release schedule of design review finding 21 with no difference through step 160 on the current RTL and the step-99 difference on the copy before its fix, and the step-473 difference after an overflow |
 | `make bench-clock-pause`, `bench-clock-pause-stuck` | the lane clock pause case of design review finding 20 alone, on the RTL and on the stuck-at-1 mutant (both pass) |
+| `make bench-release-pause`, `bench-release-pause-before` | the lane release and pause case of design review finding 21 alone, on the RTL (passes) and on the lane write side before its fix (must fail) |
 | `make handoff` | the hand-off views into `build/handoff`: GDS, LEF abstract, Liberty per corner, netlists, SPEF, SDC per mode, the Gray bus report and a manifest, each view checked |
 | `make reports-damaged`, `scan-sim-damaged`, `xcheck-damaged`, `pass-check-damaged`, `check-floorplan-damaged`, `handoff-check-damaged` | each own check run on a damaged input, where it must fail |
 
