@@ -27,7 +27,9 @@ FLOW_CTS_INPUTS       = $(FLOW_STAMPS)/place.hash flow/pre_cts.tcl flow/scan_sti
 FLOW_GRT_INPUTS       = $(FLOW_STAMPS)/cts.hash flow/fence_adopt.tcl
 FLOW_ROUTE_INPUTS     = $(FLOW_STAMPS)/grt.hash
 FLOW_ECO_INPUTS       = $(FLOW_STAMPS)/route.hash flow/eco.sh flow/eco.tcl flow/fence_adopt.tcl constraints/func.sdc constraints/shift.sdc
-FLOW_FINISH_INPUTS    = $(FLOW_STAMPS)/eco.hash flow/final_rc.tcl
+FLOW_ECO_ROUND_INPUTS = $(FLOW_STAMPS)/eco.hash flow/eco_round.sh flow/eco.tcl flow/fence_adopt.tcl constraints/func.sdc \
+	constraints/shift.sdc
+FLOW_FINISH_INPUTS    = $(FLOW_STAMPS)/eco_round.hash flow/final_rc.tcl
 
 # The settings that flow.mk passes on the command line count as synthesis inputs too.
 $(FLOW_STAMPS)/settings.txt: FLOW_FORCE
@@ -59,6 +61,12 @@ FLOW_ECO_RUN = && mkdir -p $(FLOW_BUILD)/reports && env PLATFORM_DIR=$(FLOW_HOME
 	PLATFORM_LIBS=$(FLOW_HOME)/platforms/asap7/lib/NLDM FLOW_SCRIPTS=$(abspath flow) FLOW_THREADS=$(FLOW_THREADS) \
 	flow/eco.sh $(FLOW_RESULTS) $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports/eco.txt
 
+# Further ECO rounds (flow/eco_round.sh) from the ECO stage's last measured database, while a mode still misses.
+# They rewrite 5_route.odb and keep their own report, reports/eco_round.txt.
+FLOW_ECO_ROUND_RUN = && env PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 PLATFORM_LIBS=$(FLOW_HOME)/platforms/asap7/lib/NLDM \
+	FLOW_SCRIPTS=$(abspath flow) FLOW_THREADS=$(FLOW_THREADS) \
+	flow/eco_round.sh $(FLOW_RESULTS) $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports/eco.txt $(FLOW_BUILD)/reports/eco_round.txt
+
 # Each stage reruns only when the hash of its inputs' content differs from its stamp, so dates never matter.
 # A stage's stamp is an input of the next one.
 define flow_stage
@@ -81,9 +89,10 @@ $(eval $(call flow_stage,cts,$(FLOW_CTS_INPUTS),$(FLOW_RESULTS)/4_cts.odb,do-cts
 $(eval $(call flow_stage,grt,$(FLOW_GRT_INPUTS),$(FLOW_RESULTS)/5_1_grt.odb,do-5_1_grt))
 $(eval $(call flow_stage,route,$(FLOW_ROUTE_INPUTS),$(FLOW_RESULTS)/5_routed.odb,do-5_2_route do-5_3_fillcell,$(FLOW_ROUTED_COPY)))
 $(eval $(call flow_stage,eco,$(FLOW_ECO_INPUTS),$(FLOW_RESULTS)/5_route.odb,do-5_route.sdc,$(FLOW_ECO_RUN)))
+$(eval $(call flow_stage,eco_round,$(FLOW_ECO_ROUND_INPUTS),$(FLOW_BUILD)/reports/eco_round.txt,do-5_route.sdc,$(FLOW_ECO_ROUND_RUN)))
 $(eval $(call flow_stage,finish,$(FLOW_FINISH_INPUTS),$(FLOW_RESULTS)/6_final.gds,do-finish do-gds))
 
-.PHONY: FLOW_FORCE flow-synth flow-floorplan flow-place flow-cts flow-grt flow-route flow-eco flow-finish flow-units flow-check check-floorplan \
+.PHONY: FLOW_FORCE flow-synth flow-floorplan flow-place flow-cts flow-grt flow-route flow-eco flow-eco-round flow-finish flow-units flow-check check-floorplan \
 	check-floorplan-damaged ci-flow
 FLOW_FORCE:
 
@@ -94,6 +103,7 @@ flow-cts: $(FLOW_STAMPS)/cts.hash
 flow-grt: $(FLOW_STAMPS)/grt.hash
 flow-route: $(FLOW_STAMPS)/route.hash
 flow-eco: $(FLOW_STAMPS)/eco.hash
+flow-eco-round: $(FLOW_STAMPS)/eco_round.hash
 flow-finish: $(FLOW_STAMPS)/finish.hash
 
 # CELLS PER UNIT
