@@ -1,0 +1,172 @@
+Route 6: the finding 21 fix, and a second ECO round
+===================================================
+
+Route 6 is route 5's flow on the RTL with the fix for design review finding
+21 (214a9d2): the lane write side counts a stop request in every write state.
+The bench has the release and pause case of that finding (1954793). The
+outline, constraints and flow settings are route 5's.
+
+``make signoff FLOW_THREADS=12 SIGNOFF_THREADS=12 SIGNOFF_ARGS=--record`` ran
+from a clean clone of 214a9d2 with ``build/`` empty, at 09:52. The clone was
+moved to de70fec (bench, formal targets and documents, none of them a flow
+input) before the ECO stage ended. That run reached sign-off, which failed on
+slew alone (below). The flow then got a second ECO round (6db615b), and
+``make signoff`` was started again in a second clone of 6db615b whose
+``build/flow`` was a copy of the first clone's. Synthesis to the ECO stage
+reported "inputs unchanged", so those stages are the clean run's, and the new
+ECO round, the finishing stage and everything after them ran on the final
+flow.
+
+Placement, tree and routing
+---------------------------
+
+The placer's result swung back: legalization gave 457,471 um of HPWL, as in
+route 3 (457,227 um), against route 4's and route 5's 515,528 um. The change
+in the RTL is one term in each of the five lane write sides, so the swing
+still has no known cause in the placer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Route 6
+     - Route 5
+   * - synthesis, floorplan
+     - 106 s, 121 s
+     -
+     - 140 s, 173 s
+   * - placement (12 threads)
+     - 498 s
+     - legalization 437,928 to 457,471 um HPWL (+4%), 450,092 um after the
+       detailed placement; 2,592 cells adopted, 1,277 members moved inside
+     - 515,528 um
+   * - tree, with the shift and func sessions
+     - 1,185 s
+     - func setup +34.5 ps, hold +9.3 ps; shift port paths +26.0 ps
+     - +13.5, +4.5, +28.9 ps
+   * - global routing
+     - 698 s
+     - 663,289 um, 23.9% of the resources, overflow 0; 193 slew buffers,
+       110 hold buffers; no setup miss
+     - 733,082 um, 26.8%, overflow 0
+   * - detailed routing
+     - 3,385 s
+     - 0 violations after 20,655, 1,909, 1,138, 18, 2 and 2; 530,651 um,
+       771,962 vias
+     - 0 violations, 599,346 um, 803,382 vias
+
+ECO stage, first round
+----------------------
+
+The routed block measured well inside its limits, and every Gray bus was
+under the ECO's 85 ps mark at SS (widest 63.1 ps, lane 0's error counter), so
+no bus was bounded:
+
+.. code-block:: text
+
+   measured func  setup     54.0 ps  tns       0.0 ps  hold      5.9 ps  tns       0.0 ps  slew misses 3
+   measured shift setup    114.1 ps  tns       0.0 ps  hold    -30.7 ps  tns     -30.7 ps  slew misses 3
+   repair   func  6 cells new, resized or moved; 783 nets routed again, 771 of them beside the changes; 0 kept out of fences
+   repair   shift 2 cells new, resized or moved; 113 nets routed again, 109 of them beside the changes; 0 kept out of fences
+   eco: routing attempt 1 of eco_1 stopped with DRT-1231 on u_crossbar/capture_data\[99\]$_DFF_P_/SE
+   measured func  setup     53.9 ps  tns       0.0 ps  hold      6.1 ps  tns       0.0 ps  slew misses 6
+   measured shift setup    113.3 ps  tns       0.0 ps  hold      6.6 ps  tns       0.0 ps  slew misses 6
+
+repair_design put 6 buffers on the 3 slew pins' nets, and the shift session
+added 2 hold buffers for the one shift hold miss. The patch route stopped once
+on a pin without an access point, and the second attempt routed clean
+(1,159, 115, 106 and 0 violations). The shift hold miss was mended, but the
+patch left 6 slew pins behind, worst ``place8127/A`` at 428.8 ps against
+320 ps, driven by ``wire12856``. The shift session, which reads the routed
+block's parasitics after the func repair, warned that ``place8127`` was no
+longer on its old net, so the func repair had put a buffer in front of it. A
+buffer that repair_design adds gets estimated wires for its new nets, since
+the extraction has none for them, and the patch route then gave those nets
+their real wires. The stage does one round, so it passed this database on.
+
+The sign-off of that database (``signoff run --record``, beside the next
+round on a lower priority) ended ``SIGNOFF FAIL spree_lhm (not signed off):
+27 passed; failed: electrical``:
+
+.. code-block:: text
+
+   fail slew/func/SS: 6 pins over; worst place8127/A 0.4288 ns (at most 0.32), wire12856/Y 0.4273 ns (at most 0.32)
+   fail slew/shift/SS: 6 pins over; worst place8127/A 0.4288 ns (at most 0.32), wire12856/Y 0.4273 ns (at most 0.32)
+
+Every other group passed on it, setup +63.0 ps and hold +6.1 ps among them,
+and the bench and gate simulation with the new release case.
+
+Second round
+------------
+
+The flow now has a stage after the ECO stage (flow/eco_round.sh), which
+starts from the last measured database and its own extraction and repairs
+again while a mode misses, up to three rounds in all. Here repair_design saw
+the routed wires of the new nets and resized 3 cells (RSZ-0039), with no new
+buffer. The patch of 346 nets routed in one attempt (538, 65, 60, 3, 3 and 0
+violations), and the stage took 4,749 s beside the first sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Extracted, flow constraints
+     - Routed
+     - First round
+     - Second round
+   * - func setup / hold
+     - +54.0 / +5.9 ps
+     - +53.9 / +6.1 ps
+     - +54.3 / +5.9 ps
+   * - shift setup / hold
+     - +114.1 / -30.7 ps
+     - +113.3 / +6.6 ps
+     - +113.7 / +6.6 ps
+   * - slew pins over 320 ps
+     - 3
+     - 6
+     - 0
+
+Sign-off
+--------
+
+``signoff run --record`` on the second round's database (12 threads,
+2,528 s):
+
+.. code-block:: text
+
+   PASS  lock, placement, size, design, structure, grid, equiv, bench, coverage,
+         lvs, crossings, macros, electrical, parasitics, slack, corners, power,
+         rtl, ir, drc, gatesim, mutants, routing, exceptions, clocks,
+         constrained, sdc, goals
+   figures: ... setup_slack_ns=0.064269 hold_slack_ns=0.005871 timed_endpoints=43789 exceptions=18 excepted_endpoints=13951 max_delays_ns=0.5
+   SIGNOFF PASS spree_lhm: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup SS / TT / FF (ps)
+     - Hold SS / TT / FF (ps)
+   * - func
+     - +64.3 / +183.4 / +241.5
+     - +21.2 / +13.4 / +5.9
+   * - shift
+     - +95.2 / +207.1 / +265.9
+     - +21.2 / +13.5 / +6.6
+   * - route 5, func
+     - +19.0 / +184.3 / +239.2
+     - +16.6 / +9.1 / +4.0
+
+The worst func setup path at SS is in the core registers' read mux
+(``access_word[1]`` to ``ack_rdata[6]``), the worst hold at FF is a crossbar
+stage (``check_data[142]`` to ``decide_data[142]``). Other figures: 80,946
+placed cells, 11,062 um2 of cells, 530,640 um of wire and 772,520 vias, 0
+router violations, 0 DRC violations (31,777 markers in rules that stock blocks
+break too, not judged), static IR drop 2.38% (16.6 mV, ideal supply at the M9
+pins), 114.0 mW for the sustained workload at TT (an estimate, since the SRAMs
+have typical-only views). The sign-off's ``clock_skew_ns`` is 335 ps, the
+spread of ``scan_clk`` over all seven trees in shift. The bench ran its 12
+runs with the release and pause case in ``test=apb``, and gate simulation ran
+them on the synthesized and final netlists (24 of 24). ``test=restripe``
+passed on the RTL and on both netlists.
