@@ -168,3 +168,23 @@ run reaches the clock tree, global routing and detailed routing.
      - 0 (sign-off drc; 30,843 markers in rules that stock blocks break too)
      - 11,172 cells, 54.3% of the core
      - route-5.rst
+   * - route 6, first ECO round
+     - 214a9d2 clean clone; de70fec from the ECO stage
+     - sign-off failed on electrical alone (6 slew pins, 428.8 ps)
+     - +63.0 (sign-off, func SS)
+     - 0
+     - +6.1 (sign-off)
+     - 0
+     - 0 (sign-off drc)
+     - 11,062 um2 of cells
+     - route-6.rst
+   * - route 6, second ECO round
+     - 214a9d2 to the first ECO round; 6db615b from the second
+     - SIGNOFF PASS (28 passed)
+     - +64.3 (sign-off, func SS); shift +95.2
+     - 0
+     - +21.2 SS, +5.9 FF (sign-off, func); shift +6.6 FF
+     - 0 (global routing 23.9% of the resources)
+     - 0 (sign-off drc; 31,777 markers in rules that stock blocks break too)
+     - 11,062 um2 of cells, 80,946 placed
+     - route-6.rst
