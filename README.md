@@ -8,81 +8,73 @@ from their five recovered clocks into one 1.0625 GHz core clock through
 lanes into a 512-bit word for the FEC decoder. Beside the datapath it keeps a
 96-sample health history per lane, fits error, laser bias and receive power
 trends, and asks the far end to move a failing wavelength to the spare. It is
-one flat block in ASAP7 with 12 SRAM macros and 81,669 placed cells (route 5).
+one flat block in ASAP7 with 12 SRAM macros and 80,946 placed cells (route 6).
 
 ![Routed block, M2 to M7](runs/routed.png)
 
-The routed block (route 5, drawn from its final GDS): the pass-through's
+The routed block (route 6, drawn from its final GDS): the pass-through's
 vertical bus on M7 fills the east column, M6 carries the crossbar and health
 logic across the north half, and the lane tiles lie along the south edge under
 their RAM pairs. runs/placed.png shows the placement with one colour per unit.
 
 ## Status
 
-Route 5's `make signoff` ends **SIGNOFF PASS**: 28 checks passed and none
+Route 6's `make signoff` ends **SIGNOFF PASS**: 28 checks passed and none
 failed (frozen, antenna, rebuilt, levels, faults and record had nothing to
-judge). Every own check that `make signoff` runs after it passes on the same
-database (status 0): Gray buses, clock trees, the SLVT share, the scan shift,
-the four-state reset, the pass-through check and the hand-off views with their
-model checks. The figures below come from
-that run: `make signoff FLOW_THREADS=14 SIGNOFF_THREADS=12
-SIGNOFF_ARGS=--record` in a clean clone with `build/` empty, started at
-fd7cf5e. After detailed routing it was stopped and resumed at b7f0241, and
-every stage up to routing reported its inputs unchanged (runs/route-5.rst).
-runs/signoff.csv is its record.
+judge). The figures below come from that run, `make signoff FLOW_THREADS=12
+SIGNOFF_THREADS=12 SIGNOFF_ARGS=--record`, and runs/signoff.csv is its record.
+It started in a clean clone of 214a9d2 with `build/` empty. Its first ECO
+round left 6 slew pins, so the flow got a second round (6db615b), and `make
+signoff` was run again in a clone of 6db615b on a copy of the first clone's
+flow folder. Every stage up to the first ECO round reported its inputs
+unchanged (runs/route-6.rst). Our own checks pass on the same database: Gray
+buses, clock trees, the SLVT share, the scan shift, the four-state reset, the
+pass-through check and the hand-off views with their model checks.
+RELEASE-STATUS
 
 The RTL is frozen, and the outline with it (die 240.006 x 122.003 um, core
 235.926 x 117.720 um, set explicitly in the flow and held by the floorplan
-check). Two RTL changes followed the freeze, each answering a design review
-finding. A reset of the whole block clears the last requested failover epoch, so
-no control output is unknown after power-up (design review, section First
-full pass). The lane write side counts a stop request seen while the core is
-down (finding 20).
+check). Three RTL changes followed the freeze, each answering a design review
+finding, and each had its own full run. A reset of the whole block clears the
+last requested failover epoch, so no control output is unknown after power-up
+(design review, section First full pass). The lane write side counts a stop
+request seen while the core is down (finding 20), and now in every write
+state, so a lane released and sent back to out within two core cycles arms
+again (finding 21, bench case in `test=apb`).
 
-Still open, in signoff/pending as the project's own rows:
+Still open, in signoff/pending as the project's own row: the unbounded proof
+for the lane 3 stop-seen mutant (`make formal-stop-seen`) is a listed miss.
+The mutant is not equivalent (`make formal-stop-seen-overflow`, step 473 on
+the current RTL), but its one-cycle difference reaches the ports only at a
+join window boundary that the specification does not fix, so no bench case
+kills it (design review, finding 18). The mutant is not in the sign-off's
+draw.
 
-- Design review finding 21 is a fault of the frozen RTL and is not fixed. A
-  lane that read control releases and sends back to out within two core
-  cycles, while its clock pauses for about 17 ns, can stay stopped until
-  software realigns. It was found by formal check (`make
-  formal-stop-seen-release`, step 99). Its fix is an RTL change after the
-  freeze and needs a full run.
-- The unbounded proof for the lane 3 stop-seen mutant (`make
-  formal-stop-seen`) is a listed miss. The mutant is not equivalent (`make
-  formal-stop-seen-overflow`, step 473), and no bench case kills it yet. The
-  mutant is not in the sign-off's current draw.
-
-The release run (`signoff run --release` on route 5's database) also ends
-SIGNOFF PASS, with its record check within 2% of runs/signoff.csv (17 of 17).
-Release 1.0 is still not made and nothing is tagged, because a block with an
-open RTL fault (finding 21) is not released. Its fix needs an RTL change and
-a full run, after which the release run is repeated.
-
-| Target | Goal | Measured (route 5 unless named) | Source |
+| Target | Goal | Measured (route 6 unless named) | Source |
 |---|---|---|---|
 | Throughput (`bench_words_per_kcycle`) | 781 or more | 781.25 | sign-off bench |
-| Rescore time from `telem_tlast` | 300 core cycles or less | 265 ns to `irq` at the pin, 282 core cycles with the interrupt crossing | bench `test=scoring` |
+| Rescore time from `telem_tlast` | 300 core cycles or less | 265 ns to `irq` at the pin, 282 core cycles with the interrupt crossing (RTL at 4253b2f) | bench `test=scoring` |
 | Bench on RTL, gate simulation on both netlists | pass | 12 runs pass; each passes on the synthesized and the final netlist from three random starts and from all ones | sign-off bench and gatesim |
 | Restripe, no lost or repeated word | pass | `test=restripe` passes on the RTL and on both netlists | sign-off bench and gatesim |
 | Coverage | 90% of lines and branches | 100% and 100%, one reasoned exclusion | sign-off coverage |
 | Mutants | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | sign-off mutants |
-| Setup at SS, func | met | met (worst +19.0 ps; TT +184.3, FF +239.2) | sign-off timing |
-| Hold at SS and FF, func | met | met (worst +16.6 ps at SS, +4.0 at FF) | sign-off timing |
-| Setup and hold in shift | met | met (setup +104.7 ps at SS; hold +16.6 at SS, +4.0 at FF) | sign-off timing |
-| Clock tree insertion, registers and SRAM pins | 350 ps or less | core 342.0 ps at SS, 222.9 at FF; lanes 147.4 to 166.8; apb 142.8 | `make report-clock-tree` |
-| Clock tree skew | 80 ps or less | core 62.1 ps at SS; lanes 19.3 to 22.9; apb 20.5 | `make report-clock-tree` |
-| Gray buses, 17 | 500 ps, 100 ps spread | 207.4 ps, 81.7 ps spread at SS; 104.5 ps, 46.4 ps spread at FF | `make report-gray` |
-| SLVT share | 35% or less | 24.8% of 81,008 logic cells | `make report-cells` |
-| Static IR drop | 3% or less | 2.35% (16.5 mV), with ideal supply at the M9 pins | sign-off ir |
-| DRC, LVS | no error beyond a stock block's | drc and lvs pass; 0 DRC violations, 30,843 markers in rules that stock blocks break too (not judged); 0 router violations | sign-off drc and lvs |
-| Global routing overflow | 0 | 0 (26.8% of the resources) | route 4 and route 5, same database |
+| Setup at SS, func | met | met (worst +64.3 ps; TT +183.4, FF +241.5) | sign-off timing |
+| Hold at SS and FF, func | met | met (worst +21.2 ps at SS, +5.9 at FF) | sign-off timing |
+| Setup and hold in shift | met | met (setup +95.2 ps at SS; hold +21.2 at SS, +6.6 at FF) | sign-off timing |
+| Clock tree insertion, registers and SRAM pins | 350 ps or less | core 318.1 ps at SS, 203.2 at FF; lanes 145.4 to 161.5; apb 143.8 | `make report-clock-tree` |
+| Clock tree skew | 80 ps or less | core 41.5 ps at SS; lanes 20.1 to 21.6; apb 50.6 | `make report-clock-tree` |
+| Gray buses, 17 | 500 ps, 100 ps spread | 157.0 ps, 63.1 ps spread at SS; 82.1 ps, 30.1 ps spread at FF | `make report-gray` |
+| SLVT share | 35% or less | 24.9% of 80,285 logic cells | `make report-cells` |
+| Static IR drop | 3% or less | 2.38% (16.6 mV), with ideal supply at the M9 pins | sign-off ir |
+| DRC, LVS | no error beyond a stock block's | drc and lvs pass; 0 DRC violations, 31,777 markers in rules that stock blocks break too (not judged); 0 router violations | sign-off drc and lvs |
+| Global routing overflow | 0 | 0 (23.9% of the resources) | route 6 flow log |
 | Scan shift through 16 chains | pass | pass, 16 chains, 1,374 shift cycles, lengths 375 to 1,086 | `make scan-sim` |
 | Pass-through, two `core_clk` stages | 520 of 520 bits | 520 of 520 | `make pass-check` |
 | Four-state reset, to the first failover request | no control output unknown | pass (epoch 1, map 68c at 1,700 ns) | `make xcheck` |
-| Outline | fixed at RTL freeze | die 240.0 x 122.0 um (29,281 um2, goal 29,250 to 29,300), core 235.9 x 117.7 um, 54.3% utilization | sign-off size and goals |
+| Outline | fixed at RTL freeze | die 240.0 x 122.0 um (29,281 um2, goal 29,250 to 29,300), core 235.9 x 117.7 um, 53.9% utilization | sign-off size and goals |
 
 The block is flat, so flat timing across a hierarchy does not apply. The
-sign-off's own `clock_skew_ns` reads 368 ps. That is the spread of `scan_clk`
+sign-off's own `clock_skew_ns` reads 335 ps. That is the spread of `scan_clk`
 across all seven trees in shift; the skew target applies to each tree, and our
 clock tree report gives it per tree with the SRAM clock pins (floorplan note,
 section Sign-off's skew figure).
@@ -111,10 +103,10 @@ protocol models.
 |---|---|
 | `make ci` | the test command: model self-checks, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement with its checks, the floorplan check (and its failure on a damaged copy), and `signoff run --early` on the placed database |
 | `make check` | lock, design, bench, coverage and mutants by `signoff` |
-| `make signoff` | the whole flow from a clean checkout to GDS, the ECO stage included, then the full `signoff run` and our own checks; prints its run time; `SIGNOFF_ARGS=--record` writes the figures to runs/signoff.csv |
+| `make signoff` | the whole flow from a clean checkout to GDS, the ECO stage and its further rounds included, then the full `signoff run` and our own checks; prints its run time; `SIGNOFF_ARGS=--record` writes the figures to runs/signoff.csv |
 | `make sim TEST=lock` | one bench run, local Verilator build |
 | `make model` | both Murphi models (outside CI, about three minutes) |
-| `make flow-place`, `flow-cts`, `flow-grt`, `flow-route`, `flow-eco`, `flow-finish` | the flow to each stage under `build/flow`; a stage reruns only when the content of its inputs changes |
+| `make flow-place`, `flow-cts`, `flow-grt`, `flow-route`, `flow-eco`, `flow-eco-round`, `flow-finish` | the flow to each stage under `build/flow`; a stage reruns only when the content of its inputs changes |
 | `make check-floorplan` | floorplan and scan targets on the placed database |
 | `make report-gray`, `report-clock-tree`, `report-cells` | Gray bus, clock tree and cell reports on the routed database, into `build/reports` |
 | `make report-worst-setup` | the ten worst func setup endpoints at SS with their start and end units, for the run records |
