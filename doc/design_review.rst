@@ -374,7 +374,9 @@ sign-off. Each change to the frozen RTL answers one finding in this table.
        stops it in the same cycle, so the flag is never set outside the
        stopped state and a lane that stopped by itself (overflow, lock loss)
        still waits for a request. The lane in the schedule above now arms at
-       the second release.
+       the second release. Route 6 is built from the fixed RTL and ends
+       SIGNOFF PASS, with the case passing in gate simulation on both
+       netlists.
      - ``test=apb`` runs the schedule through the block's ports after its
        register checks (``make bench-release-pause`` runs it alone as
        ``test=release_pause``). Lanes 0 to 2 are dark, lane 3 is the
