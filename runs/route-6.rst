@@ -170,3 +170,48 @@ spread of ``scan_clk`` over all seven trees in shift. The bench ran its 12
 runs with the release and pause case in ``test=apb``, and gate simulation ran
 them on the synthesized and final netlists (24 of 24). ``test=restripe``
 passed on the RTL and on both netlists.
+
+Own checks
+----------
+
+Our own checks were run beside the sign-off on the same database
+(``REPORTS_DIR=build/reports_early``, ``HANDOFF_DIR=build/handoff_early``) so
+that their results were known early. ``make signoff`` started them again
+after the sign-off, and its Gray bus, clock tree and cell reports gave the
+same lines. It was stopped in its scan shift simulation, so that the release
+run below had the machine, and so did not reach its own end or status. The
+lines are those of the early run:
+
+.. code-block:: text
+
+   gray_bus_report slow: PASS: 17 Gray buses at slow, longest 157.0 ps (limit 500), widest spread 63.1 ps (limit 100)
+   gray_bus_report fast: PASS: 17 Gray buses at fast, longest 82.1 ps (limit 500), widest spread 30.1 ps (limit 100)
+   clock_tree_report slow: PASS: 7 clock trees at slow with 22 SRAM clock pins, limits 350 ps insertion and 80 ps skew
+   clock_tree_report fast: PASS: 7 clock trees at fast with 22 SRAM clock pins, limits 350 ps insertion and 80 ps skew
+   cell_report: PASS: SLVT 24.9% of 80285 logic cells (limit 35%)
+   SCAN PASS 16 chains, 1374 shift cycles
+   XCHECK failover request at 1700.000 ns: epoch 1, map 68c
+   PASS pass-through: 520 of 520 bits, two core_clk stages
+   abstract: PASS: spree_lhm.lef: outline, 2404 pins on their edges and layers, M1 to M7 blocked, supply on M8 and M9
+   netlist and spree_lhm.spef: PASS: the SPEF annotates every loaded net of the netlist
+   model SS: PASS: spree_lhm_func_SS.lib: 60 arcs of 40 ports agree with the routed block within 10.0 ps (worst 8.0 ps)
+   model TT: PASS: spree_lhm_func_TT.lib: 60 arcs of 40 ports agree with the routed block within 10.0 ps (worst 9.4 ps)
+   problem: scan_out[0] clk-q: model 286.0 ps, routed block 296.3 ps, -10.3 ps apart (tolerance 10.0)
+   model FF: FAIL: spree_lhm_func_FF.lib: 1 of 60 arcs off or missing
+   make handoff: 2351 s, status 2
+
+The hand-off check of the FF model fails on one arc. The model gives
+``scan_out[0]`` a clock-to-output of 286.0 ps, 10.3 ps below the routed
+block, against the 10 ps tolerance that the integration notes state. Route 5
+had 9.6 ps on the same arc, so the arc sat at the edge before. Every other
+arc at FF agrees within 1.4 ps, and ``fec_data`` pins whose nets carry as
+much wire (26 fF) agree too, so the net's capacitance alone does not explain
+it. The cause in write_timing_model was not read. The miss stands in
+signoff/pending (``handoff-model-FF``), and the tolerance was left as it is.
+The ten worst func setup paths at SS (``make report-worst-setup``) start with
+the core register read mux (+64.3 ps) and ``scan_in[3]`` (+64.4 ps, timed by
+the flow's constraints), then ``pass_in`` into the north pass-through stage.
+
+Clock trees at SS: core 318.1 ps insertion and 41.5 ps skew (203.2 ps and
+32.7 ps at FF), lanes 145.4 to 161.5 ps and 20.1 to 21.6 ps, apb 143.8 ps and
+50.6 ps. The Gray buses at both corners are in runs/gray-buses.rst.

@@ -27,10 +27,16 @@ It started in a clean clone of 214a9d2 with `build/` empty. Its first ECO
 round left 6 slew pins, so the flow got a second round (6db615b), and `make
 signoff` was run again in a clone of 6db615b on a copy of the first clone's
 flow folder. Every stage up to the first ECO round reported its inputs
-unchanged (runs/route-6.rst). Our own checks pass on the same database: Gray
-buses, clock trees, the SLVT share, the scan shift, the four-state reset, the
-pass-through check and the hand-off views with their model checks.
-RELEASE-STATUS
+unchanged (runs/route-6.rst). Our own checks were run on the same database
+beside the sign-off. Gray buses, clock trees, the SLVT share, the scan shift,
+the four-state reset, the pass-through check, the abstract, the netlist and
+SPEF, and the SS and TT timing models pass. The FF model fails its check on
+one arc (below). The rerun of these checks that `make signoff` starts after
+the sign-off was stopped in the scan shift simulation to free the machine for
+the release run, so `make signoff` has no status of its own for route 6.
+Release 1.0 is not made and nothing is tagged: the FF model's check fails on
+one arc, and route 6 was resumed on a copied flow folder rather than run
+once from a clean checkout.
 
 The RTL is frozen, and the outline with it (die 240.006 x 122.003 um, core
 235.926 x 117.720 um, set explicitly in the flow and held by the floorplan
@@ -42,13 +48,19 @@ request seen while the core is down (finding 20), and now in every write
 state, so a lane released and sent back to out within two core cycles arms
 again (finding 21, bench case in `test=apb`).
 
-Still open, in signoff/pending as the project's own row: the unbounded proof
-for the lane 3 stop-seen mutant (`make formal-stop-seen`) is a listed miss.
-The mutant is not equivalent (`make formal-stop-seen-overflow`, step 473 on
-the current RTL), but its one-cycle difference reaches the ports only at a
-join window boundary that the specification does not fix, so no bench case
-kills it (design review, finding 18). The mutant is not in the sign-off's
-draw.
+Still open, in signoff/pending as the project's own rows:
+
+- The FF timing model gives `scan_out[0]` a clock-to-output of 286.0 ps where
+  the routed block has 296.3 ps, 10.3 ps apart against the hand-off check's
+  10 ps tolerance (route 5: 9.6 ps on the same arc). The other 59 arcs at FF
+  agree within 1.4 ps. The cause in the model writer is not known yet, and
+  the integration notes give the figure.
+- The unbounded proof for the lane 3 stop-seen mutant (`make
+  formal-stop-seen`) is a listed miss. The mutant is not equivalent (`make
+  formal-stop-seen-overflow`, step 473 on the current RTL), but its one-cycle
+  difference reaches the ports only at a join window boundary that the
+  specification does not fix, so no bench case kills it (design review,
+  finding 18). The mutant is not in the sign-off's draw.
 
 | Target | Goal | Measured (route 6 unless named) | Source |
 |---|---|---|---|
