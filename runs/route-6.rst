@@ -204,9 +204,14 @@ The hand-off check of the FF model fails on one arc. The model gives
 ``scan_out[0]`` a clock-to-output of 286.0 ps, 10.3 ps below the routed
 block, against the 10 ps tolerance that the integration notes state. Route 5
 had 9.6 ps on the same arc, so the arc sat at the edge before. Every other
-arc at FF agrees within 1.4 ps, and ``fec_data`` pins whose nets carry as
-much wire (26 fF) agree too, so the net's capacitance alone does not explain
-it. The cause in write_timing_model was not read. The miss stands in
+arc at FF agrees within 1.4 ps. The port's buffer (``scan_out_buffer_0``,
+BUFx3) stands at (204.0, 6.8) um, about 200 um from the pin at the west
+edge, and the model carries the net after it as 25.8 fF of pin capacitance,
+so the wire's own delay is lost. ``scan_out[12]``'s buffer is 87 um from its
+pin, and some ``fec_data`` buffers have moved away from theirs in placement
+(``fec_data[79]``: 101 um, 27.2 fF); the check samples neither, which is a
+weakness of its port sample. The fix is to hold every port buffer at its pin
+through placement, a flow change that needs a full run. The miss stands in
 signoff/pending (``handoff-model-FF``), and the tolerance was left as it is.
 The ten worst func setup paths at SS (``make report-worst-setup``) start with
 the core register read mux (+64.3 ps) and ``scan_in[3]`` (+64.4 ps, timed by

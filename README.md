@@ -53,8 +53,10 @@ Still open, in signoff/pending as the project's own rows:
 - The FF timing model gives `scan_out[0]` a clock-to-output of 286.0 ps where
   the routed block has 296.3 ps, 10.3 ps apart against the hand-off check's
   10 ps tolerance (route 5: 9.6 ps on the same arc). The other 59 arcs at FF
-  agree within 1.4 ps. The cause in the model writer is not known yet, and
-  the integration notes give the figure.
+  agree within 1.4 ps. The port's buffer stands about 200 um from the pin,
+  and the model carries the wire after it as capacitance without its delay.
+  Holding port buffers at their pins needs a flow change and a full run. The
+  integration notes give the figure.
 - The unbounded proof for the lane 3 stop-seen mutant (`make
   formal-stop-seen`) is a listed miss. The mutant is not equivalent (`make
   formal-stop-seen-overflow`, step 473 on the current RTL), but its one-cycle
