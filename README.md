@@ -54,7 +54,8 @@ Still open, in signoff/pending as the project's own rows:
   the routed block has 296.3 ps, 10.3 ps apart against the hand-off check's
   10 ps tolerance (route 5: 9.6 ps on the same arc). The other 59 arcs at FF
   agree within 1.4 ps. The port's buffer stands about 200 um from the pin,
-  and the model carries the wire after it as capacitance without its delay.
+  and the model carries the wire after it as capacitance, probably without
+  its delay.
   Holding port buffers at their pins needs a flow change and a full run. The
   integration notes give the figure.
 - The unbounded proof for the lane 3 stop-seen mutant (`make
