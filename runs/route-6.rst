@@ -207,8 +207,8 @@ had 9.6 ps on the same arc, so the arc sat at the edge before. Every other
 arc at FF agrees within 1.4 ps. The port's buffer (``scan_out_buffer_0``,
 BUFx3) stands at (204.0, 6.8) um, about 200 um from the pin at the west
 edge, and the model carries the net after it as 25.8 fF of pin capacitance,
-which probably loses the wire's own delay (not tested). ``scan_out[12]``'s buffer is 87 um from its
-pin, and some ``fec_data`` buffers have moved away from theirs in placement
+which probably loses the wire's own delay (not tested). ``scan_out[12]``'s
+buffer is 87 um from its pin, and some ``fec_data`` buffers have moved away from theirs in placement
 (``fec_data[79]``: 101 um, 27.2 fF); the check samples neither, which is a
 weakness of its port sample. The fix is to hold every port buffer at its pin
 through placement, a flow change that needs a full run. The miss stands in
