@@ -220,3 +220,28 @@ the flow's constraints), then ``pass_in`` into the north pass-through stage.
 Clock trees at SS: core 318.1 ps insertion and 41.5 ps skew (203.2 ps and
 32.7 ps at FF), lanes 145.4 to 161.5 ps and 20.1 to 21.6 ps, apb 143.8 ps and
 50.6 ps. The Gray buses at both corners are in runs/gray-buses.rst.
+
+Release run
+-----------
+
+``signoff run --release`` on the same database (10 threads, beside the own
+checks and a CI run, 2,808 s to its last group) ended ``SIGNOFF PASS
+spree_lhm: 29 passed``, its record check 17 of 17 within 2% of
+runs/signoff.csv. No release is made and nothing is tagged: the FF model's
+check fails on one arc, and the run was resumed on a copied flow folder after
+a flow change, so the block has not yet been built once from a clean checkout
+with its final flow.
+
+What stays open
+---------------
+
+- The FF model's ``scan_out[0]`` arc (``handoff-model-FF`` in
+  signoff/pending). Port buffers must be held at their pins, which needs a
+  full run.
+- The stop-seen mutant's unbounded proof (``formal-stop-seen``), which cannot
+  pass (design review, finding 18).
+- flow/eco_round.sh repeats the measure and patch-route steps of flow/eco.sh.
+  The ECO stage should become a loop of rounds at the next full run, when a
+  change to eco.sh costs nothing extra.
+- The placer's swing between routes 3, 4 and 6 (457k, 516k and 457k um of
+  HPWL after legalization) is not understood.

@@ -34,9 +34,11 @@ SPEF, and the SS and TT timing models pass. The FF model fails its check on
 one arc (below). The rerun of these checks that `make signoff` starts after
 the sign-off was stopped in the scan shift simulation to free the machine for
 the release run, so `make signoff` has no status of its own for route 6.
-Release 1.0 is not made and nothing is tagged: the FF model's check fails on
-one arc, and route 6 was resumed on a copied flow folder rather than run
-once from a clean checkout.
+The release run (`signoff run --release` on route 6's database) also ends
+SIGNOFF PASS, 29 passed, with its record check within 2% of runs/signoff.csv
+(17 of 17). Release 1.0 is still not made and nothing is tagged: the FF
+model's check fails on one arc, and route 6 was resumed on a copied flow
+folder rather than run once from a clean checkout.
 
 The RTL is frozen, and the outline with it (die 240.006 x 122.003 um, core
 235.926 x 117.720 um, set explicitly in the flow and held by the floorplan
