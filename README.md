@@ -19,8 +19,8 @@ their RAM pairs. runs/placed.png shows the placement with one colour per unit.
 
 ## Status
 
-Route 6's `make signoff` ends **SIGNOFF PASS**: 28 checks passed and none
-failed (frozen, antenna, rebuilt, levels, faults and record had nothing to
+The sign-off in route 6's `make signoff` ends **SIGNOFF PASS**: 28 checks
+passed and none failed (frozen, antenna, rebuilt, levels, faults and record had nothing to
 judge). The figures below come from that run, `make signoff FLOW_THREADS=12
 SIGNOFF_THREADS=12 SIGNOFF_ARGS=--record`, and runs/signoff.csv is its record.
 It started in a clean clone of 214a9d2 with `build/` empty. Its first ECO
