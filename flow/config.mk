@@ -53,6 +53,7 @@ export TNS_END_PERCENT          = 100
 # Route 1 read slews up to 31% above the global-route estimate on long nets, so every buffering pass aims 25% under
 # the limit and the ECO stage mends the rest on extracted wires.
 export SLEW_MARGIN              = 25
+export PRE_RESIZE_TCL           = $(FLOW_SCRIPTS)/port_buffers.tcl
 export POST_RESIZE_TCL          = $(FLOW_SCRIPTS)/place_repair.tcl
 
 # The detailed placement improver moves cells out of their fences, so it stays off.

@@ -141,8 +141,9 @@ foreach clock {rx_clk_0 rx_clk_1 rx_clk_2 rx_clk_3 rx_clk_4 apb_clk} {
 }
 
 # STITCH
-# Each flop's scan input leaves its placeholder tie and takes the previous flop's QN. scan_out is driven by a
-# buffer beside the last flop, in the last flop's fence, so the functional net keeps its single load.
+# Each flop's scan input leaves its placeholder tie and takes the previous flop's QN. The chain's end feeds a
+# buffer beside the last flop, in the last flop's fence, so the functional net keeps its single load; that buffer
+# feeds a second one at the scan_out pin.
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
 set core [$block getCoreArea]
 set chain_list [open $::env(RESULTS_DIR)/scan_chains.txt w]
@@ -186,7 +187,8 @@ foreach chain $chains {
   }
   set buffer [odb::dbInst_create $block $buffer_master scan_out_buffer_$index]
   [$buffer findITerm A] connect $previous
-  [$buffer findITerm Y] connect $out_net
+  set chain_end [odb::dbNet_create $block scan_out_net_$index]
+  [$buffer findITerm Y] connect $chain_end
   lassign [location $last] x y
   $buffer setLocation $x [[$last getBBox] yMin]
   $buffer setPlacementStatus PLACED
@@ -194,6 +196,16 @@ foreach chain $chains {
   if {$group ne "NULL"} {
     $group addInst $buffer
   }
+
+  # A second buffer drives the port from beside its pin, so that the wire from the chain's end lies inside the
+  # block's timing arc, as for every other port.
+  set out_term [$block findBTerm "scan_out\[$index\]"]
+  set port_buffer [odb::dbInst_create $block $buffer_master scan_out_port_buffer_$index]
+  [$port_buffer findITerm A] connect $chain_end
+  [$port_buffer findITerm Y] connect $out_net
+  set pin_box [$out_term getBBox]
+  $port_buffer setLocation [expr {max([$pin_box xMin], [$core xMin])}] [expr {min(max([$pin_box yMin], [$core yMin]), [$core yMax] - 270)}]
+  $port_buffer setPlacementStatus PLACED
 
   puts $chain_list "chain $index $clock [llength $order] [[lindex $order 0] getName] [$last getName]"
   utl::info FLW 942 "Scan chain $index on $clock: [llength $order] flops."

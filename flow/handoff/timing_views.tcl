@@ -151,10 +151,12 @@ if {$mode eq "func"} {
   puts "wrote     $model_file ([expr {[clock seconds] - $start}] s)"
 
   # One or more ports of each group: {port clock}. The scan inputs have no setup check in func, so the scan group
-  # is sampled at its outputs.
+  # is sampled at its outputs. fec_data[79] and scan_out[0] had their buffers 101 and 204 um from their pins
+  # in route 6.
   set sample {
     rx_data_0[0] rx_clk_0   rx_data_2[64] rx_clk_2   rx_data_4[127] rx_clk_4   rx_valid_1 rx_clk_1   rx_valid_3 rx_clk_3
-    fec_data[0] core_clk    fec_data[300] core_clk   fec_data[511] core_clk    fec_valid core_clk    fec_epoch[2] core_clk
+    fec_data[0] core_clk    fec_data[79] core_clk    fec_data[300] core_clk   fec_data[511] core_clk    fec_valid core_clk
+    fec_epoch[2] core_clk
     fov_ack core_clk        fov_far_epoch[1] core_clk fov_far_map[7] core_clk
     fov_req_valid core_clk  fov_req_epoch[3] core_clk fov_req_map[11] core_clk
     pass_in[0] core_clk     pass_in[259] core_clk    pass_in[519] core_clk
