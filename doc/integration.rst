@@ -9,13 +9,14 @@ and pins, the supply, the clocks and resets, the port budgets, the sideband
 rules and the scan access. The behaviour behind the ports is in the Spree-LHM
 specification and the Spree-LHM interface.
 
-The figures are from route 6, the final routed block, unless they name
-another run. Route 6 is built from the RTL with the fix for design review
-finding 21. It is ``make signoff`` at commit 6db615b with the full sign-off,
-our own reports and ``make handoff`` on its database. The stages up to the
-first ECO round are those of a clean run at commit 214a9d2, and a second ECO
-round followed them. The route 6 run record says how the run was made. A few
-figures that route 6 did not measure are still from route 1 (commit b1e571e)
+The figures are from route 7, the final routed block, unless they name
+another run. Route 7 has route 6's RTL (with the fix for design review
+finding 21), bench and outline, and one change in the flow: the port buffers
+are placed at their pins (section Timing models). It was built once by
+``make signoff`` in a clean clone of commit 4b9938c with an empty ``build/``,
+with no stage resumed or copied, and our own reports and ``make handoff`` ran
+on its database. The route 7 run record says how the run was made. A few
+figures that route 7 did not measure are still from route 1 (commit b1e571e)
 or from its hand-off trial (``make handoff`` on the route 1 database), and
 they say so. The verdict and the open item are in section Status.
 
@@ -74,7 +75,7 @@ Outline and layers
    :header-rows: 1
 
    * - Item
-     - Value (route 6)
+     - Value (route 7)
    * - Outline (LEF ``SIZE``)
      - 240.006 x 122.003 um, origin at the lower left corner
    * - Core
@@ -84,8 +85,8 @@ Outline and layers
    * - Signal routing inside
      - M2 to M7
    * - Obstructions
-     - M1 to M7 from x = 0 to 238.493 um over the full height, so the top
-       routes nothing over the block on those layers. The last 1.513 um by
+     - M1 to M7 from x = 0 to 238.379 um over the full height, so the top
+       routes nothing over the block on those layers. The last 1.627 um by
        the east edge is not covered, and we ask the top to leave it empty.
    * - M8 and M9
      - only the supply straps, which are pins. The rest of both layers is open
@@ -107,7 +108,7 @@ edge has no pins.
 
    * - Edge
      - Layers
-     - Pins, west to east or south to north (um along the edge, route 6)
+     - Pins, west to east or south to north (um along the edge, route 7)
    * - North (1,073 pins)
      - M5, M7
      - ``fov_req_*`` 8.2 to 14.4, ``fov_ack`` and ``fov_far_*`` 14.7 to 20.9,
@@ -131,13 +132,13 @@ edge has no pins.
      - M8, M9
      - ``VDD`` and ``VSS`` (section Supply)
 
-The positions are those of the route 6 abstract. ``pass_in`` and ``pass_out``
-lie on the same x span, 520 bits in 33.2 um, so the pass-through bus enters at
-the north edge and leaves at the south edge in line, and the top can continue
-it straight on both sides. The hand-off reads the abstract back against the
-routed database and fails on any pin whose edge or layer breaks these rules,
-on a missing or extra pin, and on a supply pin off M8 and M9. On the route 6
-hand-off all 2,404 pins passed.
+The positions are those of the route 7 abstract, and they are the same as in
+route 6. ``pass_in`` and ``pass_out`` lie on the same x span, 520 bits in
+33.2 um, so the pass-through bus enters at the north edge and leaves at the
+south edge in line, and the top can continue it straight on both sides. The
+hand-off reads the abstract back against the routed database and fails on any
+pin whose edge or layer breaks these rules, on a missing or extra pin, and on
+a supply pin off M8 and M9. On the route 7 hand-off all 2,404 pins passed.
 
 Supply
 ------
@@ -152,7 +153,7 @@ are pins too.
    * - Layer
      - Straps a net
      - Width, pitch (um)
-     - Position (um, route 6)
+     - Position (um, route 7)
    * - M9, vertical
      - 11 ``VDD``, 11 ``VSS``
      - 1.6, 21.6
@@ -163,9 +164,9 @@ are pins too.
      - 1.6, 21.6
      - ``VDD`` at y = 8.56 + 21.6 k, ``VSS`` at y = 5.36 + 21.6 k
 
-The straps are those of the route 6 abstract. The top must feed every M9
+The straps are those of the route 7 abstract. The top must feed every M9
 strap, along its length, with the chip's bumps or its own M9 grid over the
-block. The block's static drop in the route 6 sign-off was 2.38% on ``VDD``
+block. The block's static drop in the route 7 sign-off was 2.38% on ``VDD``
 (16.6 mV at 0.7 V, typical corner, sustained workload) and 2.35% on ``VSS``
 (16.5 mV), computed with every M9 strap held ideal over its full length. The
 specification's limit of 3% covers the whole path from the chip's supply to
@@ -187,26 +188,26 @@ tree. Insertion is the latest arrival at a register or SRAM clock pin.
    * - Clock
      - Pin
      - Period
-     - Insertion SS, skew SS (route 6)
-     - Insertion FF (route 6)
-     - Mean register arrival FF (sign-off, route 6)
+     - Insertion SS, skew SS (route 7)
+     - Insertion FF (route 7)
+     - Mean register arrival FF (sign-off, route 7)
    * - ``core_clk``
      - north, M7
      - 941 ps (1.0625 GHz)
-     - 318.1 ps, 41.5 ps
-     - 203.2 ps
+     - 317.6 ps, 41.6 ps
+     - 205.0 ps
      - 174 ps
    * - ``rx_clk_0`` to ``rx_clk_4``
      - south, M7, one a lane
      - 1204.5 ps (830.08 MHz +/-100 ppm)
-     - 145.4 to 161.5 ps, 20.1 to 21.6 ps
-     - 92.3 to 101.6 ps
-     - 72 to 81 ps
+     - 143.1 to 160.4 ps, 19.2 to 20.8 ps
+     - 89.8 to 101.1 ps
+     - 72 to 80 ps
    * - ``apb_clk``
      - west, M6
      - 5000 ps (200 MHz)
-     - 143.8 ps, 50.6 ps
-     - 94.1 ps
+     - 142.7 ps, 50.2 ps
+     - 93.8 ps
      - 73 ps
    * - ``scan_clk``
      - west, M4
@@ -326,9 +327,9 @@ must not change before the block's own registers are clocked.
      - 500 ps to the synchronizer
 
 The timing models give the same boundary as arcs, against the clock edge at
-the block's pin. In the route 6 model at FF, for example, ``pass_in`` must be
-stable from 94 ps to 126 ps after the ``core_clk`` edge, and ``pass_out``
-changes up to 244 ps after it. The model check reports list these figures for
+the block's pin. In the route 7 model at FF, for example, ``pass_in`` must be
+stable from 98 ps to 129 ps after the ``core_clk`` edge, and ``pass_out``
+changes up to 251 ps after it. The model check reports list these figures for
 a sample of every group. The scan group is sampled at its outputs, since the
 scan inputs have no setup arc in functional mode.
 
@@ -407,9 +408,9 @@ controller, and Spree-LHM interface, section Requests that meet):
   the block's last requested epoch, so the block no longer knows which epochs
   it withdrew (Spree-LHM interface, section Failover sideband).
 
-The frozen RTL has that clear, and route 6 is built from it. Route 1 predated
+The frozen RTL has that clear, and route 7 is built from it. Route 1 predated
 it and kept its last requested epoch through every reset, so its first request
-after power-up showed an unknown epoch in simulation. On the route 6 RTL the
+after power-up showed an unknown epoch in simulation. On the route 7 RTL the
 first request after the resets carries epoch 1.
 
 Scan
@@ -444,7 +445,7 @@ stitched by location, so both ends of every chain lie by the west pins.
 
    * - Chains
      - Clock in functional mode
-     - Length (route 6)
+     - Length (route 7)
      - ``scan_out`` against ``scan_in``
    * - 0, 2, 5, 7
      - ``core_clk``
@@ -490,27 +491,27 @@ sign-off constraints:
    :header-rows: 1
 
    * - Clock
-     - SS late, early (route 6)
-     - TT late, early (route 6)
-     - FF late, early (route 6)
+     - SS late, early (route 7)
+     - TT late, early (route 7)
+     - FF late, early (route 7)
    * - ``core_clk``
-     - 286.9, 248.3 ps
-     - 220.8, 190.9 ps
-     - 184.4, 159.8 ps
+     - 286.6, 247.0 ps
+     - 219.6, 190.7 ps
+     - 183.4, 159.3 ps
    * - ``rx_clk_0`` to ``rx_clk_4``
-     - 117.6 to 131.8, 94.1 to 106.2 ps
-     - 89.9 to 100.7, 73.1 to 82.3 ps
-     - 75.0 to 84.1, 61.5 to 68.8 ps
+     - 118.4 to 130.2, 94.6 to 104.7 ps
+     - 90.5 to 99.6, 73.4 to 81.2 ps
+     - 75.3 to 83.3, 61.8 to 67.9 ps
    * - ``apb_clk``
-     - 121.6, 96.4 ps
-     - 93.0, 74.8 ps
-     - 78.0, 63.2 ps
+     - 120.8, 96.0 ps
+     - 92.3, 74.5 ps
+     - 77.3, 62.9 ps
    * - ``scan_clk`` (shift)
-     - 354.5, 294.6 ps
-     - 261.0, 218.6 ps
-     - 210.5, 176.9 ps
+     - 362.2, 301.6 ps
+     - 266.2, 223.3 ps
+     - 214.7, 180.7 ps
 
-These arrivals are from the route 6 hand-off. The comparison with the
+These arrivals are from the route 7 hand-off. The comparison with the
 sign-off's slack was made on the route 1 block only. There the SS file gave
 exactly the sign-off's slack at every output, and the inputs read 14 to 85 ps
 more setup slack and up to 40 ps less hold slack than in the sign-off, which
@@ -527,56 +528,63 @@ case analysis and have no arcs, so there is no model for scan shift. ``VDD`` and
 
 The hand-off checks every model in OpenSTA against the routed block at its
 corner, with the same SDC and SPEF: setup and hold at 20 inputs and the latest
-clock-to-output at 20 outputs, covering every group of ports. The tolerance is
+clock-to-output at 21 outputs, covering every group of ports. The tolerance is
 10 ps.
 
 .. list-table::
    :header-rows: 1
 
    * - Corner
-     - Arcs within 10 ps (route 6)
+     - Arcs within 10 ps (route 7)
      - Worst difference
      - Earliest clock-to-output below the model's
    * - SS
-     - 60 of 60
-     - 8.0 ps
-     - up to 37.1 ps
+     - 61 of 61
+     - 1.8 ps
+     - up to 35.8 ps
    * - TT
-     - 60 of 60
-     - 9.4 ps
-     - up to 24.7 ps
+     - 61 of 61
+     - 1.7 ps
+     - up to 24.0 ps
    * - FF
-     - 59 of 60
-     - 10.3 ps
-     - up to 18.8 ps
+     - 61 of 61
+     - 1.6 ps
+     - up to 18.3 ps
 
-The worst difference at every corner is the latest clock-to-output of
-``scan_out[0]``, where the model is early by the figure shown. At FF it lies
-0.3 ps outside the tolerance, so the FF model check fails on that arc and the
-route 6 hand-off ended with an error (section Status). Every other arc of the
-FF model is within 10 ps. A top that times ``scan_out[0]`` in functional mode
-from the FF model must allow for the 10.3 ps. The port's buffer stands about
-200 um from the pin, and the model carries the wire after it as 25.8 fF of
-pin capacitance, probably without the wire's own delay. Other ports whose
-buffers moved away from their pins in placement (``scan_out[12]``,
-``fec_data[79]``) are not in the check's sample and may be off by a similar
-amount. Flat timing with the netlist and the SPEF has the wire delay.
+All three model checks passed. The worst difference at every corner is the
+latest clock-to-output of ``apb_prdata[0]``, where the model is early by the
+figure shown.
+
+The flow places every port buffer at the core site nearest its pin before the
+placement's repair, and the end of each scan chain feeds a second buffer at
+its ``scan_out`` pin. An output's clock-to-output arc therefore includes the
+wire from the logic to the pin, and only the short stub from the buffer to the
+pin is left to the model as load. The setup and hold arcs of the inputs agreed
+exactly in route 6 already. In route 7's final DEF (read once, not by a
+project check) 1,071 of the 1,106 outputs are driven from within 9 um of their
+pins. The buffers of the APB read outputs
+(``apb_prdata``, ``apb_pready``, ``apb_pslverr``) moved again after that step
+and stand 20 to 32 um away, and that of ``irq`` 18 um. Five of these ports are
+in the check's sample and agree within 1.8 ps. In route 6 some port buffers
+stood 100 um and more from their pins, and the FF model was 10.3 ps early on
+``scan_out[0]``. In route 7 that arc agrees within 0.4 ps at every corner, and
+so does ``fec_data[79]``, which the sample now includes.
 
 A copy of the SS model with one setup arc 60 ps longer fails the check on that
 arc, a copy of the abstract with one north pin on M6 fails the read-back, and a
 copy of the SPEF without the net at ``pass_in[259]`` fails both the netlist
 check and the timing session (``make handoff-check-damaged``). This was shown
-on the hand-off trial and was not repeated on route 6.
+on the hand-off trial and was not repeated on route 7.
 
 Two things are left out of every model by ``write_timing_model``, and the top
 must allow for them:
 
 - The block's derates. The models hold nominal delays. With the derates of the
   SDC the block's own setup and hold margins at the sampled ports are up to
-  27 ps larger at SS, 20 ps at TT and 16 ps at FF.
+  27 ps larger at SS, 20 ps at TT and 17 ps at FF.
 - The earliest clock-to-output. An arc holds one figure, the latest, which a
   top also uses for hold. The block's earliest arrival at its outputs lies up
-  to 18.8 ps below it at FF, and up to 31.3 ps with the derates.
+  to 18.3 ps below it at FF, and up to 30.5 ps with the derates.
 
 We therefore ask the top to close hold across the block's edge in flat timing
 (the netlist, the SPEF and the SDC's exceptions) or with those margins added.
@@ -584,7 +592,7 @@ We therefore ask the top to close hold across the block's edge in flat timing
 Power
 -----
 
-The route 6 sign-off gave 114.0 mW for the sustained workload at the typical
+The route 7 sign-off gave 114.0 mW for the sustained workload at the typical
 corner, 73.3 mW of it in the 12 SRAM macros. The SRAM views are typical only
 and state their own figures, so the total is an estimate. The activity comes
 from a simulation without cell delays, so glitch power is not counted either.
@@ -593,54 +601,52 @@ Leakage was 1.8 mW at that corner.
 Status
 ------
 
-Route 6 is signed off. The sign-off's verdict reads ``SIGNOFF PASS spree_lhm:
+Route 7 is signed off. The sign-off's verdict reads ``SIGNOFF PASS spree_lhm:
 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record``.
 Setup and hold are met at SS, TT and FF in both modes. The worst paths are
-+64.3 ps of setup at SS in functional mode and +5.9 ps of hold at FF in
-functional mode (+6.6 ps in shift). Our own checks on the same database passed
-too: Gray buses (widest spread 63.1 ps at SS against the specification's
-100 ps), clock trees at both corners, SLVT share (24.9%), scan shift through
-all 16 chains (1,374 cycles, no mismatch), the reset X check and the
-pass-through check. These and the hand-off were run on the same database
-beside the sign-off, and the figures here are theirs. ``make signoff`` was
-stopped while it ran these checks again after the sign-off, so that repeat
-gave no result.
++51.6 ps of setup at SS in functional mode (the output ``fec_data[4]``) and
++7.1 ps of hold at FF, in functional mode and in shift alike. Our own checks
+on the same database passed too: Gray buses (widest spread 62.9 ps at SS
+against the specification's 100 ps), clock trees at both corners, SLVT share
+(24.9%), scan shift through all 16 chains (1,374 cycles, no mismatch), the
+reset X check and the pass-through check. These and the hand-off were run on
+the same database beside the sign-off, and the figures here are theirs.
+``make signoff`` ran them again after the sign-off with the same results, and
+it ended with status 0 after 16,674 s.
 
-The hand-off wrote every view, and the abstract, netlist and SPEF checks
-passed, as did the SS and TT model checks. The FF model check failed on the
-latest clock-to-output of ``scan_out[0]`` (10.3 ps against the 10 ps
-tolerance, section Timing models), so ``make handoff`` ended with status 2 and
-wrote no manifest.
+The hand-off wrote every view, and the abstract, netlist and SPEF checks and
+all three model checks passed (section Timing models). ``make handoff`` ended
+with status 0 after 1,679 s and wrote the manifest of 21 views at commit
+4b9938c. The manifest also lists one local change, the figures that the
+sign-off's ``--record`` had written to the project's record of runs.
 
-The release run (``signoff run --release``) on the same database also passed,
-29 checks with its record within 2% of the run's figures. No release is made
-from route 6 all the same: the FF model check fails on one arc, and the run
-that built route 6 was resumed on a copied flow folder rather than run once
-from a clean checkout (route 6 run record).
+The release run (``signoff run --release`` on the same database, at
+fd5f6a6, whose design, bench, constraints and flow are those of 4b9938c) ended
+``SIGNOFF PASS spree_lhm: 29 passed``, its record check 17 of 17 within 2% of
+the recorded figures. This block is release 1.0.
 
 .. list-table::
    :header-rows: 1
 
-   * - Done on route 6
+   * - Done on route 7
      - Not done
-   * - full sign-off in both modes with the finding 21 case in ``test=apb``,
+   * - one build from a clean clone of 4b9938c, no stage resumed or copied;
+       full sign-off in both modes with the finding 21 case in ``test=apb``,
        Gray bus and clock tree reports, scan shift simulation through all 16
        chains, reset X and pass-through checks
      - scan capture timing, pattern generation
    * - hand-off: every view written, abstract read back, netlist and SPEF
-       checked, three models checked (2,351 s), the FF model failing on one
-       arc
-     - the manifest, which is written only after the checks pass, damaged
-       copies of the views (last shown on the hand-off trial), flat timing of
-       a top with the block
+       checked, three models checked and passing, manifest written (1,679 s)
+     - damaged copies of the views (last shown on the hand-off trial), flat
+       timing of a top with the block
    * - static IR drop with ideal supply at the M9 straps
      - drop with the chip's bumps and grid
 
-Design review finding 21 is fixed in the route 6 RTL, whose lane write side
+Design review finding 21 is fixed in the route 7 RTL, whose lane write side
 now counts a stop request in every write state (Spree-LHM design review,
 finding 21). A lane that read control releases and sends back to out within
 two core cycles therefore arms again instead of staying stopped. The release
-and pause case of ``test=apb`` covers it, and in the route 6 sign-off all 40
+and pause case of ``test=apb`` covers it, and in the route 7 sign-off all 40
 of its trials passed.
 
 The block carries one open item, which the sign-off's pending list names as
@@ -656,7 +662,7 @@ the project's own. It does not enter the verdict.
 
 The sign-off passed with these limits, which its notes state:
 
-- DRC ran on 65 of the die's 325 windows, and 31,777 markers in 16 rules that
+- DRC ran on 65 of the die's 325 windows, and 31,692 markers in 16 rules that
   stock blocks break too were not judged.
 - LVS traced metal and vias to the cells' pins, since ASAP7 has no LVS deck,
   and took the SRAMs as their LEF pins.
@@ -673,24 +679,32 @@ The sign-off passed with these limits, which its notes state:
    * - Figure
      - Route 1
      - Route 6
+     - Route 7
    * - Sign-off verdict
      - FAIL (slack, electrical)
+     - PASS (28 checks)
      - PASS (28 checks)
    * - Setup SS, hold FF, functional mode
      - +2.4 ps, -47.4 ps (scan inputs)
      - +64.3 ps, +5.9 ps
+     - +51.6 ps, +7.1 ps
    * - Hold in shift, worst
      - -236.3 ps at SS
      - +6.6 ps at FF
+     - +7.1 ps at FF
    * - Clock insertion core SS / FF
      - 339.6 / 218.1 ps
      - 318.1 / 203.2 ps
+     - 317.6 / 205.0 ps
    * - Static IR drop
      - 2.39%
+     - 2.38%
      - 2.38%
    * - Power, sustained workload
      - 114.6 mW
      - 114.0 mW
+     - 114.0 mW
    * - Model check, worst arc SS / TT / FF
      - 4.4 / 4.7 / 5.4 ps
      - 8.0 / 9.4 / 10.3 ps
+     - 1.8 / 1.7 / 1.6 ps

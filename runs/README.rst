@@ -188,3 +188,13 @@ run reaches the clock tree, global routing and detailed routing.
      - 0 (sign-off drc; 31,777 markers in rules that stock blocks break too)
      - 11,062 um2 of cells, 80,946 placed
      - route-6.rst
+   * - route 7, port buffers at their pins
+     - 4b9938c, one clean build
+     - SIGNOFF PASS (28 passed)
+     - +51.6 (sign-off, func SS); shift +93.1
+     - 0
+     - +23.2 SS, +7.1 FF (sign-off, func); shift +7.1 FF
+     - 0 (global routing 23.9% of the resources)
+     - 0 (sign-off drc; 31,692 markers in rules that stock blocks break too)
+     - 11,062 um2 of cells, 80,932 placed
+     - route-7.rst

@@ -8,37 +8,32 @@ from their five recovered clocks into one 1.0625 GHz core clock through
 lanes into a 512-bit word for the FEC decoder. Beside the datapath it keeps a
 96-sample health history per lane, fits error, laser bias and receive power
 trends, and asks the far end to move a failing wavelength to the spare. It is
-one flat block in ASAP7 with 12 SRAM macros and 80,946 placed cells (route 6).
+one flat block in ASAP7 with 12 SRAM macros and 80,932 placed cells (route 7).
 
 ![Routed block, M2 to M7](runs/routed.png)
 
-The routed block (route 6, drawn from its final GDS): the pass-through's
+The routed block (route 7, drawn from its final GDS): the pass-through's
 vertical bus on M7 fills the east column, M6 carries the crossbar and health
 logic across the north half, and the lane tiles lie along the south edge under
 their RAM pairs. runs/placed.png shows the placement with one colour per unit.
 
 ## Status
 
-The sign-off in route 6's `make signoff` ends **SIGNOFF PASS**: 28 checks
-passed and none failed (frozen, antenna, rebuilt, levels, faults and record had nothing to
-judge). The figures below come from that run, `make signoff FLOW_THREADS=12
-SIGNOFF_THREADS=12 SIGNOFF_ARGS=--record`, and runs/signoff.csv is its record.
-It started in a clean clone of 214a9d2 with `build/` empty. Its first ECO
-round left 6 slew pins, so the flow got a second round (6db615b), and `make
-signoff` was run again in a clone of 6db615b on a copy of the first clone's
-flow folder. Every stage up to the first ECO round reported its inputs
-unchanged (runs/route-6.rst). Our own checks were run on the same database
-beside the sign-off. Gray buses, clock trees, the SLVT share, the scan shift,
-the four-state reset, the pass-through check, the abstract, the netlist and
-SPEF, and the SS and TT timing models pass. The FF model fails its check on
-one arc (below). The rerun of these checks that `make signoff` starts after
-the sign-off was stopped in the scan shift simulation to free the machine for
-the release run, so `make signoff` has no status of its own for route 6.
-The release run (`signoff run --release` on route 6's database) also ends
-SIGNOFF PASS, 29 passed, with its record check within 2% of runs/signoff.csv
-(17 of 17). Release 1.0 is still not made and nothing is tagged: the FF
-model's check fails on one arc, and route 6 was resumed on a copied flow
-folder rather than run once from a clean checkout.
+Release 1.0 is route 7, built once by `make signoff FLOW_THREADS=14
+SIGNOFF_THREADS=12 SIGNOFF_ARGS=--record` from a clean clone of 4b9938c with
+`build/` empty. Its sign-off ends **SIGNOFF PASS**: 28 checks passed and none
+failed (frozen, antenna, rebuilt, levels, faults and record had nothing to
+judge). runs/signoff.csv is its record, and the figures below come from that
+run (runs/route-7.rst). Our own checks (Gray buses, clock trees, the SLVT share, the scan shift, the
+four-state reset and the pass-through) and `make handoff` with every view
+checked ran after the sign-off inside that `make signoff`, which ended with
+status 0 after 16,674 s. The timing models agree with the routed block within
+1.8 ps on every sampled arc at every corner.
+
+The release run (`signoff run --release` at fd5f6a6, whose design, bench,
+constraints and flow are those of 4b9938c) ends **SIGNOFF PASS**, 29 passed,
+its record check 17 of 17 within 2% of runs/signoff.csv. The release commit
+is tagged v1.0.
 
 The RTL is frozen, and the outline with it (die 240.006 x 122.003 um, core
 235.926 x 117.720 um, set explicitly in the flow and held by the floorplan
@@ -48,18 +43,18 @@ last requested failover epoch, so no control output is unknown after power-up
 (design review, section First full pass). The lane write side counts a stop
 request seen while the core is down (finding 20), and now in every write
 state, so a lane released and sent back to out within two core cycles arms
-again (finding 21, bench case in `test=apb`).
+again (finding 21, bench case in `test=apb`). Route 7 changed only the flow:
+every port buffer is placed at its pin before the placement's repair, and each
+scan chain ends in a second buffer at its `scan_out` pin, so the timing models
+carry the wire from the logic to the pin. In route 6 the FF model missed
+10.3 ps of one such wire on `scan_out[0]`. Some buffers still move later: in
+route 7's final DEF the 34 APB read outputs are driven from 20 to 32 um away
+and `irq` from 18 um, for a reason not yet found (read once from the DEF, not
+by a project check). Five of them are in the model check's sample and agree
+within 1.8 ps.
 
-Still open, in signoff/pending as the project's own rows:
+Still open, in signoff/pending as the project's own row:
 
-- The FF timing model gives `scan_out[0]` a clock-to-output of 286.0 ps where
-  the routed block has 296.3 ps, 10.3 ps apart against the hand-off check's
-  10 ps tolerance (route 5: 9.6 ps on the same arc). The other 59 arcs at FF
-  agree within 1.4 ps. The port's buffer stands about 200 um from the pin,
-  and the model carries the wire after it as capacitance, probably without
-  its delay.
-  Holding port buffers at their pins needs a flow change and a full run. The
-  integration notes give the figure.
 - The unbounded proof for the lane 3 stop-seen mutant (`make
   formal-stop-seen`) is a listed miss. The mutant is not equivalent (`make
   formal-stop-seen-overflow`, step 473 on the current RTL), but its one-cycle
@@ -67,7 +62,7 @@ Still open, in signoff/pending as the project's own rows:
   specification does not fix, so no bench case kills it (design review,
   finding 18). The mutant is not in the sign-off's draw.
 
-| Target | Goal | Measured (route 6 unless named) | Source |
+| Target | Goal | Measured (route 7 unless named) | Source |
 |---|---|---|---|
 | Throughput (`bench_words_per_kcycle`) | 781 or more | 781.25 | sign-off bench |
 | Rescore time from `telem_tlast` | 300 core cycles or less | 265 ns to `irq` at the pin, 282 core cycles with the interrupt crossing (RTL at 4253b2f) | bench `test=scoring` |
@@ -75,23 +70,23 @@ Still open, in signoff/pending as the project's own rows:
 | Restripe, no lost or repeated word | pass | `test=restripe` passes on the RTL and on both netlists | sign-off bench and gatesim |
 | Coverage | 90% of lines and branches | 100% and 100%, one reasoned exclusion | sign-off coverage |
 | Mutants | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | sign-off mutants |
-| Setup at SS, func | met | met (worst +64.3 ps; TT +183.4, FF +241.5) | sign-off timing |
-| Hold at SS and FF, func | met | met (worst +21.2 ps at SS, +5.9 at FF) | sign-off timing |
-| Setup and hold in shift | met | met (setup +95.2 ps at SS; hold +21.2 at SS, +6.6 at FF) | sign-off timing |
-| Clock tree insertion, registers and SRAM pins | 350 ps or less | core 318.1 ps at SS, 203.2 at FF; lanes 145.4 to 161.5; apb 143.8 | `make report-clock-tree` |
-| Clock tree skew | 80 ps or less | core 41.5 ps at SS; lanes 20.1 to 21.6; apb 50.6 | `make report-clock-tree` |
-| Gray buses, 17 | 500 ps, 100 ps spread | 157.0 ps, 63.1 ps spread at SS; 82.1 ps, 30.1 ps spread at FF | `make report-gray` |
-| SLVT share | 35% or less | 24.9% of 80,285 logic cells | `make report-cells` |
+| Setup at SS, func | met | met (worst +51.6 ps; TT +170.8, FF +233.6) | sign-off timing |
+| Hold at SS and FF, func | met | met (worst +23.2 ps at SS, +7.1 at FF) | sign-off timing |
+| Setup and hold in shift | met | met (setup +93.1 ps at SS; hold +23.2 at SS, +7.1 at FF) | sign-off timing |
+| Clock tree insertion, registers and SRAM pins | 350 ps or less | core 317.6 ps at SS, 205.0 at FF; lanes 143.1 to 160.4; apb 142.7 | `make report-clock-tree` |
+| Clock tree skew | 80 ps or less | core 41.6 ps at SS; lanes 19.2 to 20.8; apb 50.2 | `make report-clock-tree` |
+| Gray buses, 17 | 500 ps, 100 ps spread | 163.8 ps, 62.9 ps spread at SS; 84.7 ps, 31.7 ps spread at FF | `make report-gray` |
+| SLVT share | 35% or less | 24.9% of 80,271 logic cells | `make report-cells` |
 | Static IR drop | 3% or less | 2.38% (16.6 mV), with ideal supply at the M9 pins | sign-off ir |
-| DRC, LVS | no error beyond a stock block's | drc and lvs pass; 0 DRC violations, 31,777 markers in rules that stock blocks break too (not judged); 0 router violations | sign-off drc and lvs |
-| Global routing overflow | 0 | 0 (23.9% of the resources) | route 6 flow log |
+| DRC, LVS | no error beyond a stock block's | drc and lvs pass; 0 DRC violations, 31,692 markers in rules that stock blocks break too (not judged); 0 router violations | sign-off drc and lvs |
+| Global routing overflow | 0 | 0 (23.9% of the resources) | route 7 flow log |
 | Scan shift through 16 chains | pass | pass, 16 chains, 1,374 shift cycles, lengths 375 to 1,086 | `make scan-sim` |
 | Pass-through, two `core_clk` stages | 520 of 520 bits | 520 of 520 | `make pass-check` |
 | Four-state reset, to the first failover request | no control output unknown | pass (epoch 1, map 68c at 1,700 ns) | `make xcheck` |
 | Outline | fixed at RTL freeze | die 240.0 x 122.0 um (29,281 um2, goal 29,250 to 29,300), core 235.9 x 117.7 um, 53.9% utilization | sign-off size and goals |
 
 The block is flat, so flat timing across a hierarchy does not apply. The
-sign-off's own `clock_skew_ns` reads 335 ps. That is the spread of `scan_clk`
+sign-off's own `clock_skew_ns` reads 341 ps. That is the spread of `scan_clk`
 across all seven trees in shift; the skew target applies to each tree, and our
 clock tree report gives it per tree with the SRAM clock pins (floorplan note,
 section Sign-off's skew figure).
