@@ -573,8 +573,8 @@ so does ``fec_data[79]``, which the sample now includes.
 A copy of the SS model with one setup arc 60 ps longer fails the check on that
 arc, a copy of the abstract with one north pin on M6 fails the read-back, and a
 copy of the SPEF without the net at ``pass_in[259]`` fails both the netlist
-check and the timing session (``make handoff-check-damaged``). This was shown
-on the hand-off trial and was not repeated on route 7.
+check and the timing session (``make handoff-check-damaged``). On route 7's
+views each of the three fails on exactly its damage.
 
 Two things are left out of every model by ``write_timing_model``, and the top
 must allow for them:
@@ -636,9 +636,9 @@ the recorded figures. This block is release 1.0.
        chains, reset X and pass-through checks
      - scan capture timing, pattern generation
    * - hand-off: every view written, abstract read back, netlist and SPEF
-       checked, three models checked and passing, manifest written (1,679 s)
-     - damaged copies of the views (last shown on the hand-off trial), flat
-       timing of a top with the block
+       checked, three models checked and passing, manifest written (1,679 s);
+       damaged copies of the model, abstract and SPEF each failing their check
+     - flat timing of a top with the block
    * - static IR drop with ideal supply at the M9 straps
      - drop with the chip's bumps and grid
 

@@ -165,8 +165,14 @@ just written..
    model TT: PASS: spree_lhm_func_TT.lib: 61 arcs of 41 ports agree with the routed block within 10.0 ps (worst 1.7 ps)
    model FF: PASS: spree_lhm_func_FF.lib: 61 arcs of 41 ports agree with the routed block within 10.0 ps (worst 1.6 ps)
    make handoff: 1679 s, status 0
+   damaged model: the check fails as it should (FAIL: spree_lhm_func_SS.lib: 1 of 61 arcs off or missing)
+   damaged abstract: the read-back fails as it should (FAIL: spree_lhm.lef: 1 of its pins, outline or obstructions wrong)
+   damaged SPEF: the netlist check fails as it should
+   damaged SPEF: the timing session fails as it should
 
-The timing models now agree with the routed block within 1.8 ps on every
+The damaged copies (``make handoff-check-damaged``, run once on the views
+of ``make signoff`` after it ended) each fail on exactly their damage. The
+timing models now agree with the routed block within 1.8 ps on every
 sampled arc at every corner. Route 6's FF model had ``scan_out[0]`` 10.3 ps
 early; route 7 gives 321.1 ps against 321.5 ps, and ``fec_data[79]``, newly
 sampled, 301.1 ps against 301.3 ps. On route 6's database the same sample
