@@ -41,6 +41,6 @@ foreach term [$block getBTerms] {
   incr moved
 }
 if {$moved == 0} {
-  utl::error FLW 950 "No port buffer found to place at its pin."
+  utl::error FLW 952 "No port buffer found to place at its pin."
 }
 utl::info FLW 951 "Port buffers: $moved placed at their pins, $far of them had stood more than 50 um away."
