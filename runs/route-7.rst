@@ -62,7 +62,7 @@ miss. The first round repaired both modes and routed its patch in one
 attempt (1,502, 125, 105 and 0 violations), in 2,961 s in all. It left 2 slew
 pins on a new wire, ``output2446/A`` at 404.2 ps against 320 ps, a port
 buffer now at its pin, driven by the repair buffer ``wire12816`` over the
-wire that the port buffer's move had made long. The second round
+wire that the port buffer's move had probably made long (not traced). The second round
 (flow/eco_round.sh) resized 1 cell and routed its patch in one attempt
 (230, 59, 56, 5, 5 and 0 violations), 2,478 s.
 
@@ -147,7 +147,7 @@ the release run. ``make signoff`` ran them again after its sign-off
 with the same lines, and ended ``make signoff: 16674 s, status 0`` (``make
 handoff: 1655 s, status 0``). Its hand-off manifest names 4b9938c and lists
 one local change, runs/signoff.csv, which the sign-off's ``--record`` had
-just written..
+just written. The lines below are those of the early run.
 
 .. code-block:: text
 
@@ -173,7 +173,9 @@ just written..
 The damaged copies (``make handoff-check-damaged``, run once on the views
 of ``make signoff`` after it ended) each fail on exactly their damage. The
 timing models now agree with the routed block within 1.8 ps on every
-sampled arc at every corner. Route 6's FF model had ``scan_out[0]`` 10.3 ps
+compared arc (setup, hold and latest clock-to-output) at every corner; the
+earliest clock-to-output is listed beside them and not compared, since the
+model keeps one arc. Route 6's FF model had ``scan_out[0]`` 10.3 ps
 early; route 7 gives 321.1 ps against 321.5 ps, and ``fec_data[79]``, newly
 sampled, 301.1 ps against 301.3 ps. On route 6's database the same sample
 had given ``fec_data[79]`` 3.4 ps early. The clock-to-output figures are
@@ -203,8 +205,9 @@ group):
    PASS  record       17 of 17 items passed, 0 s
    SIGNOFF PASS spree_lhm: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-Nothing failed and nothing is pending in the sign-off, so route 7 is release
-1.0. The design, bench, constraints and flow of fd5f6a6 are those of 4b9938c.
+Nothing failed in the sign-off, so route 7 is release 1.0. The one row left in
+signoff/pending, ``formal-stop-seen``, is the project's own proof and cannot
+pass (design review, finding 18). The design, bench, constraints and flow of fd5f6a6 are those of 4b9938c.
 
 What stays open
 ---------------

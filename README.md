@@ -28,12 +28,16 @@ run (runs/route-7.rst). Our own checks (Gray buses, clock trees, the SLVT share,
 four-state reset and the pass-through) and `make handoff` with every view
 checked ran after the sign-off inside that `make signoff`, which ended with
 status 0 after 16,674 s. The timing models agree with the routed block within
-1.8 ps on every sampled arc at every corner.
+1.8 ps on every compared arc (setup, hold and latest clock-to-output) at every
+corner.
 
 The release run (`signoff run --release` at fd5f6a6, whose design, bench,
 constraints and flow are those of 4b9938c) ends **SIGNOFF PASS**, 29 passed,
 its record check 17 of 17 within 2% of runs/signoff.csv. The release commit
-is tagged v1.0.
+is tagged v1.0. After the tag, the one change to the flow is the message ID of
+flow/port_buffers.tcl's error for a block without port buffers (FLW 952, as
+FLW 950 already names the fence adoption); that error never fired, so no
+figure changes.
 
 The RTL is frozen, and the outline with it (die 240.006 x 122.003 um, core
 235.926 x 117.720 um, set explicitly in the flow and held by the floorplan
