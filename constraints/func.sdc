@@ -89,13 +89,19 @@ foreach chain {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15} {
   }
   set budget [expr {0.4 * [get_property [get_clocks $clock] period]}]
   set outside [at_mean_arrival $clock]
-  # A scan input only toggles in shift, where it is timed against scan_clk at 40%. Here it is static, so it is
-  # given 10% outside. Shift needs up to 0.2 ns of hold delay at FF on the core chains' inputs, because the core
-  # tree is the latest in shift, and at 40% that delay missed setup by 0.15 ns at SS.
-  set_input_delay {*}$outside -max [expr {0.1 * [get_property [get_clocks $clock] period]}] [get_ports "scan_in\[$chain\]"]
+  set_input_delay {*}$outside -max $budget [get_ports "scan_in\[$chain\]"]
   set_input_delay {*}$outside -min 0 [get_ports "scan_in\[$chain\]"]
   set_output_delay {*}$outside -max $budget [get_ports "scan_out\[$chain\]"]
   set_output_delay {*}$outside -min 0 [get_ports "scan_out\[$chain\]"]
+}
+
+# The chains are stitched after placement, so before that the scan inputs drive nothing and need no exception.
+if {[llength [get_pins -quiet -of_objects [get_nets -quiet scan_in*]]] > 0} {
+  # Functional mode holds scan_en at 0, so every scan flop takes D and no scan input reaches a register. Setup
+  # from the scan inputs is therefore not checked in this mode; hold stays, as on every clocked port. The
+  # equivalence of the final netlist with the RTL, compared with scan_en and scan_mode at 0, shows it. The flow
+  # keeps the same exception, so the shift hold delay on the core chains' inputs costs no func setup.
+  set_false_path -setup -from [get_ports scan_in*]
 }
 
 # RESETS
