@@ -1,5 +1,19 @@
 SHELL := /bin/bash
+
+# OUTLINE=compact builds the compact derivative (release 1.1) into build/compact; release 1.0 is the frozen outline.
+OUTLINE ?= frozen
+OUTLINES := frozen compact
+ifeq ($(filter $(OUTLINE),$(OUTLINES)),)
+$(error OUTLINE is '$(OUTLINE)', not one of $(OUTLINES))
+endif
+OTHER_OUTLINE := $(filter-out $(OUTLINE),$(OUTLINES))
+ifeq ($(OUTLINE),compact)
+BUILD ?= build/compact
+SIGNOFF_CONFIG := signoff/spree_lhm_compact.toml
+else
 BUILD ?= build
+SIGNOFF_CONFIG := signoff/spree_lhm.toml
+endif
 THREADS ?= 4
 SIGNOFF_THREADS ?= 8
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv (the release run)
@@ -33,21 +47,25 @@ bench: $(BUILD)/sim/Vspree_lhm_tb
 	for run in $(RUNS); do $(BUILD)/sim/Vspree_lhm_tb +test=$$run +period_ns=0.941 | grep -E '^BENCH (PASS|FAIL)' | tail -1 | sed "s/^/$$run: /"; done
 
 # CONTINUOUS INTEGRATION
-ci: model-test check ci-flow
+# Both outlines are placed and held to their floorplan, each in a make of its own.
+ci: model-test check $(OUTLINES:%=ci-flow-%)
+
+ci-flow-%:
+	+$(MAKE) --no-print-directory ci-flow OUTLINE=$*
 
 model-test:
 	python3 model/test_model.py
 
 # SIGN-OFF
 check:
-	signoff run signoff/spree_lhm.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/check
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/check
 
 # A full rebuild to GDS, the ECO stage included, then the sign-off command and the project's own reports.
 # Every part runs even when an earlier one fails; the target fails if any did.
 signoff:
 	@start=$$(date +%s); status=0; \
 	$(MAKE) --no-print-directory flow-finish || exit 1; \
-	signoff run signoff/spree_lhm.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/full || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/full || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || { echo "FAILED: $$check"; status=1; }; done; \
 	echo "make signoff: $$(( $$(date +%s) - start )) s, status $$status"; exit $$status
 

@@ -411,3 +411,78 @@ These points were corrected in the plan without a table entry:
 - With the lanes at -100 ppm the output carries 781.17 words per 1000 core
   cycles against the goal of 781. The workload run therefore measures at the
   nominal lane rate with exact clock periods.
+
+Compact outline derivative
+--------------------------
+
+The compact derivative changes the floorplan of the same frozen netlist, so its
+plan had a review of its own against the budgets and limits, with release 1.0's
+floorplan, flow and run records at hand. No requirement was relaxed, and release
+1.0 keeps the requirements' outline.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 8 36 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - Scaled to 65%, the floorplan has no legal place for the ring RAMs. With
+       tiles of about 33 um the lane band ends about 69 um up, and the centre
+       band above it is about 35 um high, while a ring with its halos needs
+       44 um. Both rings at the west end of the band would cut the lane tiles
+       to 24.4 um, less than the 27.7 um of a RAM pair with its halos. Turned
+       by 90 degrees, a ring's M4 supply bars would run parallel to the M5
+       straps.
+     - high
+     - The floorplan is laid out again from the data flow. The east column
+       widens from 35.4 to 41.4 um and holds both rings side by side under the
+       pass-through bus, in R0 with their pins facing west to the health logic.
+       The macros block M1 to M4 only, so the bus passes over them. The lane
+       tiles become 31.9 um wide and the centre band 33.7 um high.
+     - Compact floorplan run 1: all 12 macros legal and fixed, and ``make
+       check-floorplan OUTLINE=compact`` passes all 129 items.
+   * - D2
+     - The requirements fix a starting utilization of 50% and sign-off in the
+       frozen outline, and the derivative starts at 65%.
+     - high
+     - Release 1.0 keeps the requirements' outline and still builds from main
+       (``OUTLINE=frozen``, the default). The derivative's outline is its own
+       specification, stated as a departure in the specification and in its
+       limits file (die from 22,550 to 22,850 um2). Every other target stays.
+     - ``signoff lock``, and each configuration signed off against its own
+       outline goal: release 1.0 in route 7, the derivative still open.
+   * - D3
+     - CI took about 24 minutes, of which placement was 13 to 14. Placing a
+       second outline on every landing would take it to about 45.
+     - medium
+     - CI places the derivative on every landing. It places the frozen outline
+       too while CI stays near 25 minutes.
+     - CI wall time on the first landing with the derivative.
+   * - D4
+     - 520 pass-through pins at two M7 tracks each need 66.6 um of M7 alone.
+       The column holds them only with 260 pins on M5 and 260 on M7, and its
+       M7 also carries strap pairs and must now serve the logic placed under
+       the bus.
+     - medium
+     - The pins stay alternating on M5 and M7, as in release 1.0. What is left
+       of M5 and M7 over the column is the routing budget of the logic and RAM
+       pins placed under the bus.
+     - Compact placement 1: global route of the placed database with no
+       overflow on any layer (M5 17.7% and M7 10.3% used).
+   * - D5
+     - The floorplan check accepted only 47 to 53% utilization, release 1.0's
+       die and core and rings in MY, so it would fail the derivative on every
+       landing.
+     - medium
+     - The check reads its utilization window, die, core, ring orientation and
+       ring column from the selected outline's settings
+       (``flow/outline_frozen.mk`` or ``flow/outline_compact.mk``). Release
+       1.0's values stay as they were.
+     - ``make check-floorplan`` on each placed database, and ``make
+       check-floorplan-other``, which must fail on the die, the core, the
+       utilization and the ring orientation when given the other outline's
+       values.

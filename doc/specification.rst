@@ -669,6 +669,26 @@ floorplan note, and summarized here.
 - Power from M9 straps fed from above down to M1 rails. Signal routing on M1 to
   M7.
 
+Compact outline
+~~~~~~~~~~~~~~~
+
+The compact derivative (release 1.1) builds the same frozen netlist in a smaller
+outline, selected by ``make OUTLINE=compact``. It departs from the requirements'
+floorplan on purpose and starts at 65% utilization instead of 50%. This outline
+is its own specification. Every other target stays, and so do the synthesis
+settings, both modes' constraints and the scan architecture.
+
+- Outline 2:1 with the long edges north and south: die 210.816 x 107.693 um
+  (22,704 um2), core 206.712 x 103.410 um (21,376 um2) from (2.052, 2.160).
+  That is release 1.0's core times 50/65 on the same margins. The flow sets it
+  explicitly and the floorplan check holds it.
+- The ring RAMs stand side by side in the east column under the pass-through
+  bus, with their pins facing west to the health logic. The centre band is too
+  low for them.
+- Fences are filled to 70% instead of 60%, and the M5 and M6 straps stand
+  4.32 um apart instead of 5.4 um.
+- Pins keep their edges and order.
+
 Throughput
 ----------
 
@@ -701,11 +721,11 @@ both ends lie by the scan pins on the west edge.
   every scan flop takes D and no scan input reaches a register. The
   equivalence of the final netlist with the RTL, compared with ``scan_en``
   and ``scan_mode`` at 0, shows it. Hold from the scan inputs stays checked.
-- The layout flow times the scan inputs in functional mode at 10%, with their
-  setup check, because their path carries the hold delay that shift needs (up
-  to 0.2 ns at FF on the core chains), and at 40% that delay missed setup by
-  0.15 ns at SS. Sign-off and the hand-off constraints read the 40% budget
-  and the exception on top of the flow's constraints.
+- The layout flow and sign-off read the same functional constraints
+  (``constraints/func.sdc``), with the 40% budget and the exception. The hand-off
+  constraints state the same budgets against the measured clock arrivals.
+  Release 1.0 was laid out with the scan inputs at 10% and their setup check,
+  and signed off with the 40% budget and the exception read on top.
 
 Chain ``i`` of ``N`` flops gives ``scan_out[i]`` equal to ``scan_in[i]``
 delayed by ``N`` shift cycles, inverted when ``N`` is odd.

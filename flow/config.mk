@@ -31,10 +31,10 @@ export SYNTH_HIERARCHICAL      = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 
 # FLOORPLAN
-# The outline is frozen: the die that 50% starting utilization at a 2:1 aspect gave the frozen netlist, with a
-# 2 um margin rounded to the site and row grid.
-export DIE_AREA  = 0 0 240.006 122.003
-export CORE_AREA = 2.052 2.16 237.978 119.88
+# The outline and what follows from it: flow/outline_frozen.mk (release 1.0) or flow/outline_compact.mk.
+OUTLINE ?= frozen
+include $(PROJECT_ROOT)/flow/outline_$(OUTLINE).mk
+
 export FOOTPRINT_TCL       = $(FLOW_SCRIPTS)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros.tcl
 export POST_MACRO_PLACE_TCL = $(FLOW_SCRIPTS)/regions.tcl
@@ -44,7 +44,6 @@ export MACRO_ROWS_HALO_Y   = 2
 export PDN_TCL             = $(FLOW_SCRIPTS)/pdn.tcl
 
 # PLACEMENT
-export PLACE_DENSITY            = 0.62
 export DONT_BUFFER_PORTS        = 0
 export HOLD_SLACK_MARGIN        = 10
 export SETUP_SLACK_MARGIN       = 0

@@ -11,7 +11,7 @@ FLOW_CHECKS  := $(FLOW_BUILD)/checks
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 ORFS = env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -C $(FLOW_HOME) \
-	DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_BUILD) NUM_CORES=$(FLOW_THREADS) \
+	DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_BUILD) NUM_CORES=$(FLOW_THREADS) OUTLINE=$(OUTLINE) \
 	DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
 FLOW_OPENROAD = openroad -no_init -threads $(FLOW_THREADS) -exit
@@ -19,8 +19,9 @@ FLOW_OPENROAD = openroad -no_init -threads $(FLOW_THREADS) -exit
 # STAGE INPUTS
 FLOW_SYNTH_INPUTS     = $(FLOW_STAMPS)/settings.txt $(sort $(wildcard rtl/*.v)) constraints/func.sdc flow/config.mk \
 	flow/scan_swap.tcl
-FLOW_FLOORPLAN_INPUTS = $(FLOW_STAMPS)/synth.hash flow/plan.tcl flow/pins.tcl flow/macros.tcl flow/regions.tcl \
-	flow/pdn.tcl
+FLOW_OUTLINE          = flow/outline_$(OUTLINE).mk
+FLOW_FLOORPLAN_INPUTS = $(FLOW_STAMPS)/synth.hash $(FLOW_OUTLINE) flow/plan.tcl flow/pins.tcl flow/macros.tcl \
+	flow/regions.tcl flow/pdn.tcl
 FLOW_PLACE_INPUTS     = $(FLOW_STAMPS)/floorplan.hash flow/port_buffers.tcl flow/place_repair.tcl flow/fence_adopt.tcl
 FLOW_CTS_INPUTS       = $(FLOW_STAMPS)/place.hash flow/pre_cts.tcl flow/scan_stitch.tcl flow/fence_adopt.tcl flow/post_cts.tcl \
 	flow/shift_hold.tcl constraints/shift.sdc
@@ -34,7 +35,7 @@ FLOW_FINISH_INPUTS    = $(FLOW_STAMPS)/eco_round.hash flow/final_rc.tcl
 # The settings that flow.mk passes on the command line count as synthesis inputs too.
 $(FLOW_STAMPS)/settings.txt: FLOW_FORCE
 	@mkdir -p $(FLOW_STAMPS)
-	@echo "$(FLOW_DONT_USE)" | cmp -s - $@ || echo "$(FLOW_DONT_USE)" > $@
+	@echo "$(FLOW_DONT_USE) $(OUTLINE)" | cmp -s - $@ || echo "$(FLOW_DONT_USE) $(OUTLINE)" > $@
 
 # Scan flops go in right after synthesis, in a session without constraints, so that the constraints of every
 # later stage bind to them by name and the core is sized with them.
@@ -93,7 +94,7 @@ $(eval $(call flow_stage,eco_round,$(FLOW_ECO_ROUND_INPUTS),$(FLOW_BUILD)/report
 $(eval $(call flow_stage,finish,$(FLOW_FINISH_INPUTS),$(FLOW_RESULTS)/6_final.gds,do-finish do-gds))
 
 .PHONY: FLOW_FORCE flow-synth flow-floorplan flow-place flow-cts flow-grt flow-route flow-eco flow-eco-round flow-finish flow-units flow-check check-floorplan \
-	check-floorplan-damaged ci-flow
+	check-floorplan-damaged check-floorplan-other ci-flow
 FLOW_FORCE:
 
 flow-synth: $(FLOW_STAMPS)/synth.hash
@@ -116,7 +117,7 @@ FLOW_PLACED = $(FLOW_RESULTS)/3_place.odb
 FLOW_CHECK_ENV = env PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 PLATFORM_LIBS=$(FLOW_HOME)/platforms/asap7/lib/NLDM \
 	CHECK_ODB=$(FLOW_PLACED)
 FLOORPLAN_CHECK_ENV = env CHECK_ODB=$(FLOW_PLACED) CHECK_FLOORPLAN_ODB=$(FLOW_RESULTS)/2_floorplan.odb \
-	CHECK_CONFIG=flow/config.mk
+	CHECK_CONFIG=flow/config.mk CHECK_OUTLINE=$(FLOW_OUTLINE)
 
 flow-check: flow-place
 	@mkdir -p $(FLOW_CHECKS)
@@ -134,15 +135,26 @@ check-floorplan: flow-place
 check-floorplan-damaged: flow-place
 	@mkdir -p $(FLOW_BUILD)/damaged
 	env CHECK_ODB=$(FLOW_PLACED) DAMAGED_ODB=$(FLOW_BUILD)/damaged/3_place.odb openroad -no_init -exit flow/damage.tcl
-	! env CHECK_ODB=$(FLOW_BUILD)/damaged/3_place.odb CHECK_FLOORPLAN_ODB=$(FLOW_RESULTS)/2_floorplan.odb \
-	  CHECK_CONFIG=flow/config.mk openroad -no_init -exit scripts/check_floorplan.tcl > $(FLOW_BUILD)/damaged/check.txt
+	! $(FLOORPLAN_CHECK_ENV) CHECK_ODB=$(FLOW_BUILD)/damaged/3_place.odb \
+	  openroad -no_init -exit scripts/check_floorplan.tcl > $(FLOW_BUILD)/damaged/check.txt
 	@for item in 'FAIL: .*lane 2' 'FAIL: .*fec_data' 'FAIL: die '; do \
 	  grep -qE "$$item" $(FLOW_BUILD)/damaged/check.txt || { echo "damaged floorplan: no '$$item' line"; \
 	  cat $(FLOW_BUILD)/damaged/check.txt; exit 1; }; done
 	@grep '^FAIL' $(FLOW_BUILD)/damaged/check.txt
 
-ci-flow: flow-check check-floorplan check-floorplan-damaged
-	signoff run signoff/spree_lhm.toml --early $(FLOW_PLACED) --out build/signoff_early
+# Given the other outline's values, the check must fail on the die, the core, the utilization window and the ring
+# RAMs' orientation.
+check-floorplan-other: flow-place
+	@mkdir -p $(FLOW_BUILD)/damaged
+	! $(FLOORPLAN_CHECK_ENV) CHECK_OUTLINE=flow/outline_$(OTHER_OUTLINE).mk \
+	  openroad -no_init -exit scripts/check_floorplan.tcl > $(FLOW_BUILD)/damaged/check_other.txt
+	@for item in 'FAIL: die ' 'FAIL: core ' 'FAIL: utilization ' 'FAIL: .*pins face the health logic'; do \
+	  grep -qE "$$item" $(FLOW_BUILD)/damaged/check_other.txt || { echo "$(OTHER_OUTLINE) values: no '$$item' line"; \
+	  cat $(FLOW_BUILD)/damaged/check_other.txt; exit 1; }; done
+	@grep '^FAIL' $(FLOW_BUILD)/damaged/check_other.txt
+
+ci-flow: flow-check check-floorplan check-floorplan-damaged check-floorplan-other
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_PLACED) --out $(BUILD)/signoff_early
 
 # LAYOUT PICTURE
 # The routed picture in runs/ comes from the final GDS.

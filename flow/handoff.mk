@@ -1,9 +1,9 @@
 ifndef HANDOFF_MAKEFILE
 HANDOFF_MAKEFILE := $(lastword $(MAKEFILE_LIST))
 
-HANDOFF_RESULTS    ?= build/flow/results/asap7/spree_lhm/base
-HANDOFF_PARASITICS ?= build/signoff/full/parasitics
-HANDOFF_DIR        ?= build/handoff
+HANDOFF_RESULTS    ?= $(BUILD)/flow/results/asap7/spree_lhm/base
+HANDOFF_PARASITICS ?= $(BUILD)/signoff/full/parasitics
+HANDOFF_DIR        ?= $(BUILD)/handoff
 HANDOFF_CORNERS    ?= SS TT FF
 HANDOFF_TOLERANCE  ?= 10
 FLOW_HOME          ?= /opt/orfs/flow

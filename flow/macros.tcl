@@ -39,23 +39,32 @@ dict for {lane pair} $pairs {
 }
 
 # RING RAMS
-# Both ring banks are mirrored about the y axis (MY), so their pins face east towards the health logic.
+# In the centre band both ring banks are mirrored about the y axis (MY), so their pins face east towards the
+# health logic. In the east column they stand in R0, pins west, centred on the core's height.
 set rings [macros_of fakeram_256x64]
 if {[llength $rings] != 2} {
   utl::error FLW 912 "Expected two ring RAMs, found [llength $rings]."
 }
-set ring_x [expr {$::plan(west_x1) + $::plan(halo)}]
-set ring_y [expr {($::plan(lane_top) + $::plan(y1) - $::plan(ring_height)) / 2.0}]
-if {$::plan(ring_stacked)} {
-  set ring_y [expr {$::plan(lane_top) + $::plan(halo)}]
-}
-foreach entry $rings {
-  lassign $entry name inst
-  place_fixed $inst $ring_x $ring_y MY
-  if {$::plan(ring_stacked)} {
-    set ring_y [expr {$ring_y + $::plan(ring_height) + $::plan(halo)}]
-  } else {
+if {$::env(RING_COLUMN) eq "east"} {
+  set ring_x [expr {$::plan(x1) - 2 * $::plan(ring_width) - 3 * $::plan(halo)}]
+  set ring_y [snap [expr {($::plan(y0) + $::plan(y1) - $::plan(ring_height)) / 2.0}] $::plan(row)]
+  foreach entry $rings {
+    place_fixed [lindex $entry 1] $ring_x $ring_y $::env(RING_ORIENT)
     set ring_x [expr {$ring_x + $::plan(ring_width) + 3 * $::plan(halo)}]
+  }
+} else {
+  set ring_x [expr {$::plan(west_x1) + $::plan(halo)}]
+  set ring_y [expr {($::plan(lane_top) + $::plan(y1) - $::plan(ring_height)) / 2.0}]
+  if {$::plan(ring_stacked)} {
+    set ring_y [expr {$::plan(lane_top) + $::plan(halo)}]
+  }
+  foreach entry $rings {
+    place_fixed [lindex $entry 1] $ring_x $ring_y $::env(RING_ORIENT)
+    if {$::plan(ring_stacked)} {
+      set ring_y [expr {$ring_y + $::plan(ring_height) + $::plan(halo)}]
+    } else {
+      set ring_x [expr {$ring_x + $::plan(ring_width) + 3 * $::plan(halo)}]
+    }
   }
 }
 

@@ -14,10 +14,12 @@ set ::plan(height) [expr {$::plan(y1) - $::plan(y0)}]
 set ::plan(row) 0.27
 set ::plan(site) 0.054
 
-# Fences are filled to 60%, so repair buffers and the clock tree still fit inside.
-set ::plan(fill) 0.6
+# Fences are filled to FENCE_FILL of the outline, so repair buffers and the clock tree still fit inside.
+set ::plan(fill) $::env(FENCE_FILL)
 set ::plan(gap) 1.08
 set ::plan(halo) 2.0
+set ::plan(ring_width) 16.72
+set ::plan(ring_height) 42.0
 
 # UNIT AREAS
 # Registers are named after their unit, so the first part of each instance name gives the unit.
@@ -58,6 +60,11 @@ set ::plan(west_x1) [expr {$::plan(x0) + $::plan(west_width)}]
 set ::plan(pass_pitch) 0.128
 set ::plan(pass_span) [expr {260 * $::plan(pass_pitch)}]
 set ::plan(east_width) [snap [expr {$::plan(pass_span) + 2 * $::plan(gap)}] $::plan(site)]
+# With the ring RAMs in the column it holds both side by side, 3 halos apart and flush with the core's east edge.
+if {$::env(RING_COLUMN) eq "east"} {
+  set ring_pair [expr {2 * $::plan(ring_width) + 4 * $::plan(halo)}]
+  set ::plan(east_width) [snap [expr {max($::plan(east_width), $ring_pair)}] $::plan(site)]
+}
 set ::plan(east_x0) [expr {$::plan(x1) - $::plan(east_width)}]
 set ::plan(pass_x0) [expr {$::plan(east_x0) + $::plan(gap)}]
 set ::plan(pass_x1) [expr {$::plan(pass_x0) + $::plan(pass_span)}]
@@ -90,8 +97,5 @@ set ::plan(capture_height) [snap [expr {max(2.16, $::plan(capture_area) / ($::pl
 set ::plan(lane_top) [expr {$::plan(capture_y0) + $::plan(capture_height)}]
 
 # CENTRE BAND
-# The ring RAMs sit at the west end, mirrored so that their pins face the health logic to the east.
-set ::plan(ring_width) 16.72
-set ::plan(ring_height) 42.0
 set ::plan(centre_height) [expr {$::plan(y1) - $::plan(lane_top)}]
 set ::plan(ring_stacked) [expr {$::plan(centre_height) >= 2 * $::plan(ring_height) + 3 * $::plan(halo)}]

@@ -20,6 +20,27 @@ proc um {value} {
   return [expr {$value / double($dbu)}]
 }
 
+# FLOW SETTINGS
+# The flow's settings, then those of the selected outline, which give the targets below.
+set settings [dict create]
+foreach file [list $::env(CHECK_CONFIG) $::env(CHECK_OUTLINE)] {
+  set stream [open $file]
+  foreach line [split [read $stream] \n] {
+    if {[regexp {^\s*export\s+(\w+)\s*[:?]?=\s*(.*?)\s*$} $line -> key value]} {
+      dict set settings $key $value
+    }
+  }
+  close $stream
+}
+proc setting {key} {
+  global settings
+  if {![dict exists $settings $key]} {
+    puts "FAIL: no $key in $::env(CHECK_CONFIG) or $::env(CHECK_OUTLINE)"
+    exit 1
+  }
+  return [dict get $settings $key]
+}
+
 set core [$block getCoreArea]
 set die [$block getDieArea]
 
@@ -38,7 +59,8 @@ foreach inst [$floorplan_block getInsts] {
 }
 set floorplan_core [$floorplan_block getCoreArea]
 set utilization [expr {100.0 * $used / (double([$floorplan_core dx]) * [$floorplan_core dy])}]
-judge [expr {$utilization > 47.0 && $utilization < 53.0}] [format "utilization at floorplan %.1f%% (47 to 53)" $utilization]
+lassign [setting FLOORPLAN_UTILIZATION] low high
+judge [expr {$utilization > $low && $utilization < $high}] [format "utilization at floorplan %.1f%% (%s to %s)" $utilization $low $high]
 
 set aspect [expr {double([$die dx]) / [$die dy]}]
 judge [expr {$aspect > 1.9 && $aspect < 2.1}] [format "outline %.1f x %.1f um, aspect %.2f (2:1, long edges north and south)" \
@@ -110,8 +132,30 @@ dict for {lane pair} $lane_pairs {
   judge [expr {[[dict get $pair low] getOrient] eq "R180" && [[dict get $pair high] getOrient] eq "MX"}] \
     "lane $lane pair faces its channel (low [[dict get $pair low] getOrient], high [[dict get $pair high] getOrient]; R180 and MX)"
 }
+set ring_orient [setting RING_ORIENT]
 foreach inst $rings {
-  judge [expr {[$inst getOrient] eq "MY"}] "[$inst getName] pins face east ([$inst getOrient]; MY)"
+  judge [expr {[$inst getOrient] eq $ring_orient}] "[$inst getName] pins face the health logic ([$inst getOrient]; $ring_orient)"
+}
+
+# RING COLUMN
+# In the east column the rings stand east of every lane pair; in the centre band, above them.
+set lane_east 0
+set lane_top 0
+dict for {lane pair} $lane_pairs {
+  foreach inst [dict values $pair] {
+    set lane_east [expr {max($lane_east, [[$inst getBBox] xMax])}]
+    set lane_top [expr {max($lane_top, [[$inst getBBox] yMax])}]
+  }
+}
+set ring_column [setting RING_COLUMN]
+foreach inst $rings {
+  set box [$inst getBBox]
+  if {$ring_column eq "east"} {
+    set ok [expr {[$box xMin] > $lane_east}]
+  } else {
+    set ok [expr {[$box yMin] > $lane_top}]
+  }
+  judge $ok [format "%s in the %s column at (%.1f, %.1f) um" [$inst getName] $ring_column [um [$box xMin]] [um [$box yMin]]]
 }
 
 # PIN SIDES
@@ -216,19 +260,10 @@ for {set bit 0} {$bit < 16} {incr bit} {
 }
 judge [expr {[llength $missing] == 0}] "scan ports present ([llength $missing] missing)"
 
-# FLOW SETTINGS
-set settings [dict create]
-set config [open $::env(CHECK_CONFIG)]
-foreach line [split [read $config] \n] {
-  if {[regexp {^\s*export\s+(\w+)\s*[:?]?=\s*(.*?)\s*$} $line -> key value]} {
-    dict set settings $key $value
-  }
-}
-close $config
-# FROZEN OUTLINE
-# Die and core as frozen at RTL freeze, in the database and in the flow's settings alike.
-set frozen_die {0 0 240.006 122.003}
-set frozen_core {2.052 2.16 237.978 119.88}
+# OUTLINE
+# Die and core of the selected outline, in the database.
+set outline_die [setting DIE_AREA]
+set outline_core [setting CORE_AREA]
 proc box_um {box} {
   return [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
 }
@@ -243,12 +278,8 @@ proc same_box {a b} {
   }
   return 1
 }
-set die_setting [expr {[dict exists $settings DIE_AREA] ? [dict get $settings DIE_AREA] : "unset"}]
-set core_setting [expr {[dict exists $settings CORE_AREA] ? [dict get $settings CORE_AREA] : "unset"}]
-judge [expr {[same_box [box_um $die] $frozen_die] && [same_box $die_setting $frozen_die]}] \
-  "die [box_um $die], setting $die_setting (frozen $frozen_die)"
-judge [expr {[same_box [box_um $core] $frozen_core] && [same_box $core_setting $frozen_core]}] \
-  "core [box_um $core], setting $core_setting (frozen $frozen_core)"
+judge [same_box [box_um $die] $outline_die] "die [box_um $die] ($::env(CHECK_OUTLINE): $outline_die)"
+judge [same_box [box_um $core] $outline_core] "core [box_um $core] ($::env(CHECK_OUTLINE): $outline_core)"
 judge [expr {![dict exists $settings CORE_UTILIZATION]}] "core not sized by CORE_UTILIZATION"
 
 set layer_number {M1 1 M2 2 M3 3 M4 4 M5 5 M6 6 M7 7 M8 8 M9 9}

@@ -1,6 +1,6 @@
 BUILD        ?= build
 FLOW_HOME    ?= /opt/orfs/flow
-PASS_NETLIST ?= build/flow/results/asap7/spree_lhm/base/6_final.v
+PASS_NETLIST ?= $(BUILD)/flow/results/asap7/spree_lhm/base/6_final.v
 PASS_DIR     ?= $(BUILD)/passcheck
 PASS_BIT     ?= 5
 

@@ -1,6 +1,6 @@
 BUILD            ?= build
 REPORTS_DIR      ?= $(BUILD)/reports
-REPORT_ODB       ?= build/flow/results/asap7/spree_lhm/base/6_final.odb
+REPORT_ODB       ?= $(BUILD)/flow/results/asap7/spree_lhm/base/6_final.odb
 REPORT_SPEF_SLOW ?=
 REPORT_SPEF_FAST ?=
 FLOW_HOME        ?= /opt/orfs/flow
