@@ -32,7 +32,7 @@ proc adopt_into_fences {} {
   set adopted 0
   set left 0
   foreach inst [$block getInsts] {
-    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] getType] ne "CORE" || ![$inst isPlaced]} {
+    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] getType] ne "CORE" || [$inst getPlacementStatus] ne "PLACED"} {
       continue
     }
     set box [$inst getBBox]

@@ -8,6 +8,7 @@ set block [ord::get_db_block]
 set core [$block getCoreArea]
 set moved 0
 set far 0
+set fenced 0
 foreach term [$block getBTerms] {
   set net [$term getNet]
   if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] != 1} {
@@ -39,8 +40,29 @@ foreach term [$block getBTerms] {
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
   incr moved
+
+  # Hold repair would put its delay cells between pin and buffer, and the legalizer moves a cell of no fence out
+  # of the exclusive west column, up to 30 um in release 1.0. The pin's net is therefore left alone, and a buffer
+  # that lands inside a fence joins it.
+  $net setDoNotTouch 1
+  set box [$inst getBBox]
+  foreach group [$block getGroups] {
+    set region [$group getRegion]
+    if {$region eq "NULL" || [$inst getGroup] ne "NULL"} {
+      continue
+    }
+    foreach fence [$region getBoundaries] {
+      if {[$box xMin] >= [$fence xMin] && [$box xMax] <= [$fence xMax] &&
+          [$box yMin] >= [$fence yMin] && [$box yMax] <= [$fence yMax]} {
+        $group addInst $inst
+        incr fenced
+        break
+      }
+    }
+  }
 }
 if {$moved == 0} {
   utl::error FLW 952 "No port buffer found to place at its pin."
 }
-utl::info FLW 951 "Port buffers: $moved placed at their pins, $far of them had stood more than 50 um away."
+utl::info FLW 951 "Port buffers: $moved placed at their pins, $far of them had stood more than 50 um away,\
+  $fenced joined the fence they lie in."
