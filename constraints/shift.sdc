@@ -53,4 +53,6 @@ set scan_flops [get_cells -filter "ref_name =~ SDFH*" *]
 # checks are cut, setup and hold, so that the functional paths between the trees and from the data ports, which
 # no shift cycle uses, are not timed against scan_clk. The SI paths, the ports' own budgets into SI and out of the
 # chains, and every clock pin stay timed.
+# make scan-sim proves it on the final netlist: it walks the 16 chains from scan_in to scan_out, finds every scan
+# flop on exactly one of them, and traces every SE pin back to scan_en through buffers only.
 set_false_path -to [get_pins -of_objects $scan_flops -filter "lib_pin_name == D"]

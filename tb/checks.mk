@@ -6,7 +6,7 @@ SCAN_CELLS := $(CHECK_SIM)/cells/asap7_cells.v
 SCAN_DAMAGED_CHAIN ?= 3
 XCHECK_SKIPPED ?= core lane2 apb
 
-.PHONY: xcheck xcheck-damaged scan-sim scan-sim-damaged
+.PHONY: xcheck xcheck-damaged scan-sim scan-sim-damaged scan-sim-damaged-se
 
 # FOUR-STATE RESET CHECK
 $(CHECK_SIM)/reset_x.vvp: $(RTL) $(MACRO_MODELS) $(CELL_MODELS) tb/reset_x_tb.v
@@ -42,6 +42,18 @@ define scan_inputs
 	mkdir -p $(CHECK_SIM)
 endef
 
+# The netlist check walks every chain and the scan_en tree, with pin directions taken from the cell models.
+scan_check = python3 tb/scan_netlist.py check $(1) $(SCAN_CHAINS) --cells $(SCAN_CELLS) $(MACRO_MODELS)
+
+define scan_check_fails
+	@$(call scan_check,$(1)) > $(CHECK_SIM)/$(3).log; status=$$?; cat $(CHECK_SIM)/$(3).log; \
+	if [ $$status -eq 1 ] && grep -qF "$(2)" $(CHECK_SIM)/$(3).log; then \
+	  echo "$@: the netlist check failed as expected"; \
+	else \
+	  echo "$@: the netlist check did not fail as expected (exit $$status), see $(CHECK_SIM)/$(3).log"; exit 1; \
+	fi
+endef
+
 define scan_run
 	rm -f $(CHECK_SIM)/$(3).vvp
 	iverilog -g2005 -o $(CHECK_SIM)/$(3).vvp -s scan_shift_tb tb/scan_shift_tb.v $(SCAN_CELLS) $(MACRO_MODELS) $(1) \
@@ -52,7 +64,7 @@ endef
 
 scan-sim: $(SCAN_CELLS)
 	$(scan_inputs)
-	python3 tb/scan_netlist.py check $(SCAN_NETLIST) $(SCAN_CHAINS)
+	$(call scan_check,$(SCAN_NETLIST))
 	$(call scan_run,$(SCAN_NETLIST),$(SCAN_CHAINS),scan_sim)
 	@grep -q '^SCAN PASS' $(CHECK_SIM)/scan_sim.log && grep -qx 'exit 0' $(CHECK_SIM)/scan_sim.log
 
@@ -63,6 +75,7 @@ scan-sim-damaged: $(SCAN_CELLS)
 	mkdir -p $(CHECK_SIM)/damaged
 	python3 tb/scan_netlist.py damage $(SCAN_NETLIST) $(SCAN_CHAINS) --chain $(SCAN_DAMAGED_CHAIN) \
 	  --out $(CHECK_SIM)/damaged/netlist.v
+	$(call scan_check_fails,$(CHECK_SIM)/damaged/netlist.v,SCAN FAIL chain $(SCAN_DAMAGED_CHAIN): walk from,scan_damaged_check)
 	$(call scan_run,$(CHECK_SIM)/damaged/netlist.v,$(SCAN_CHAINS),scan_damaged)
 	@log=$(CHECK_SIM)/scan_damaged.log; \
 	if grep -qx 'exit 1' $$log && grep -q '^SCAN FAIL chain $(SCAN_DAMAGED_CHAIN):' $$log \
@@ -71,6 +84,14 @@ scan-sim-damaged: $(SCAN_CELLS)
 	else \
 	  echo "scan-sim-damaged: the damaged netlist did not fail as expected, see $$log"; exit 1; \
 	fi
+
+# The last flop of the chain gets its SE tied low, and the netlist check must stop on that flop.
+scan-sim-damaged-se: $(SCAN_CELLS)
+	$(scan_inputs)
+	mkdir -p $(CHECK_SIM)/damaged
+	python3 tb/scan_netlist.py damage-se $(SCAN_NETLIST) $(SCAN_CHAINS) --chain $(SCAN_DAMAGED_CHAIN) \
+	  --out $(CHECK_SIM)/damaged/netlist_se.v > $(CHECK_SIM)/damaged/se_flop.txt
+	$(call scan_check_fails,$(CHECK_SIM)/damaged/netlist_se.v,SCAN FAIL flop $$(cat $(CHECK_SIM)/damaged/se_flop.txt): SE comes from 1'b0,scan_damaged_se)
 
 # LANE CLOCK PAUSE AFTER A CORE RESET
 CLOCK_PAUSE_DIR := $(BUILD)/bench_clock_pause
