@@ -87,32 +87,17 @@ set report [open $::env(ECO_REPORT) a]
 set gray_target 85.0
 set gray_bounds [file rootname $spef].gray.sdc
 
-proc gray_bus_bits {} {
-  set widths {u_read_control/u_wptr_sync 7 u_health/u_error_sync 16}
-  set buses [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    set name [string map {\\ {}} [$inst getName]]
-    if {![regexp {^(.*/u_(?:wptr|rptr|error)_sync)/meta(?:\[(\d+)\])?\$} $name -> cell index]} {
-      continue
-    }
-    if {$index eq ""} {
-      set index 0
-    }
-    set slice [expr {[dict exists $widths $cell] ? $index / [dict get $widths $cell] : 0}]
-    dict lappend buses "$cell $slice" [$inst getName]
-  }
-  return $buses
-}
+source [file join [file dirname $::env(FLOW_SCRIPTS)] scripts gray_buses.tcl]
 
 proc gray_bus_spreads {report label} {
   set bounds {}
-  set buses [gray_bus_bits]
-  if {[dict size $buses] != 17} {
-    error "eco: [dict size $buses] Gray buses found, 17 expected"
+  set found [gray_buses]
+  if {[llength [dict get $found problems]] > 0} {
+    error "eco: [join [dict get $found problems] {; }]"
   }
-  dict for {bus stages} $buses {
+  dict for {bus fields} [dict get $found buses] {
     set delays [dict create]
-    foreach stage $stages {
+    foreach stage [dict values [dict get $fields bits]] {
       set pin [get_pins "$stage/D"]
       set path [lindex [find_timing_paths -to $pin -path_delay max -corner slow] 0]
       if {$path eq ""} {

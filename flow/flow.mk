@@ -27,9 +27,10 @@ FLOW_CTS_INPUTS       = $(FLOW_STAMPS)/place.hash flow/pre_cts.tcl flow/scan_sti
 	flow/shift_hold.tcl constraints/shift.sdc
 FLOW_GRT_INPUTS       = $(FLOW_STAMPS)/cts.hash flow/fence_adopt.tcl
 FLOW_ROUTE_INPUTS     = $(FLOW_STAMPS)/grt.hash
-FLOW_ECO_INPUTS       = $(FLOW_STAMPS)/route.hash flow/eco.sh flow/eco.tcl flow/fence_adopt.tcl constraints/func.sdc constraints/shift.sdc
-FLOW_ECO_ROUND_INPUTS = $(FLOW_STAMPS)/eco.hash flow/eco_round.sh flow/eco.tcl flow/fence_adopt.tcl constraints/func.sdc \
-	constraints/shift.sdc
+FLOW_ECO_INPUTS       = $(FLOW_STAMPS)/route.hash flow/eco.sh flow/eco.tcl flow/fence_adopt.tcl scripts/gray_buses.tcl \
+	constraints/func.sdc constraints/shift.sdc
+FLOW_ECO_ROUND_INPUTS = $(FLOW_STAMPS)/eco.hash flow/eco_round.sh flow/eco.tcl flow/fence_adopt.tcl scripts/gray_buses.tcl \
+	constraints/func.sdc constraints/shift.sdc
 FLOW_FINISH_INPUTS    = $(FLOW_STAMPS)/eco_round.hash flow/final_rc.tcl
 
 # The settings that flow.mk passes on the command line count as synthesis inputs too.

@@ -1,64 +1,14 @@
 source [file join [file dirname [info script]] report_setup.tcl]
+source [file join [file dirname [info script]] gray_buses.tcl]
 
 set delay_limit 500.0
 set spread_limit 100.0
 
 # GRAY SYNCHRONIZERS
-# Every Gray bus enters the first stage (meta) of a sync_cell. The wide cells in read control and health carry
-# one slice per lane. Fields: cell pattern, slice width, bus label, source clock, capture clock, source unit.
-set gray_cells {
-  {^u_read_control/u_wptr_sync$}           7  "lane %d write pointer"   rx_clk_%d core_clk  {g_lane[%d].u_write/}
-  {^g_lane\[(\d)\]\.u_write/u_rptr_sync$}  7  "lane %d read pointer"    core_clk  rx_clk_%d {u_read_control/}
-  {^u_health/u_error_sync$}                16 "lane %d error counter"   rx_clk_%d core_clk  {g_lane[%d].u_front/}
-  {^u_telemetry_fifo/u_wptr_sync$}         4  "telemetry write pointer" apb_clk   core_clk  {u_telemetry_fifo/}
-  {^u_telemetry_fifo/u_rptr_sync$}         4  "telemetry read pointer"  core_clk  apb_clk   {u_telemetry_fifo/}
-}
-set expected_buses 17
-
-set first_stages [dict create]
-set level_cells [dict create]
-foreach inst [$block getInsts] {
-  set name [string map {\\ {}} [$inst getName]]
-  if {![regexp {^(.*/u_\w+_sync)/meta(?:\[(\d+)\])?\$} $name -> cell index]} {
-    continue
-  }
-  if {$index eq ""} {
-    set index 0
-  }
-  dict set first_stages $cell $index [$inst getName]
-}
-
-set problems {}
-set buses [dict create]
-dict for {cell stages} $first_stages {
-  set known 0
-  foreach {pattern width label source_clock capture_clock source_unit} $gray_cells {
-    if {![regexp $pattern $cell -> cell_lane]} {
-      continue
-    }
-    set known 1
-    foreach index [dict keys $stages] {
-      set lane [expr {$cell_lane ne "" ? $cell_lane : $index / $width}]
-      set bus [format $label $lane]
-      dict set buses $bus bits [expr {$index % $width}] [dict get $stages $index]
-      dict set buses $bus width $width
-      dict set buses $bus source_clock [format $source_clock $lane]
-      dict set buses $bus capture_clock [format $capture_clock $lane]
-      dict set buses $bus source_unit [format $source_unit $lane]
-    }
-  }
-  if {!$known} {
-    if {[regexp {_(wptr|rptr|error)_sync$} $cell]} {
-      lappend problems "$cell looks like a Gray synchronizer but matches no known bus"
-    }
-    dict set level_cells $cell 1
-  }
-}
-
-puts "found     [dict size $buses] Gray buses and [dict size $level_cells] level synchronizers (not reported)"
-if {[dict size $buses] != $expected_buses} {
-  lappend problems "[dict size $buses] Gray buses found, $expected_buses expected"
-}
+set found [gray_buses]
+set buses [dict get $found buses]
+set problems [dict get $found problems]
+puts "found     [dict size $buses] Gray buses and [llength [dict get $found level_cells]] level synchronizers (not reported)"
 
 # REGISTER CLOCK PINS
 set clock_pin_of [dict create]
