@@ -98,13 +98,15 @@ set_propagated_clock [all_clocks]
 
 # COMPARISON
 # The model keeps one clock-to-output an arc, the latest, which write_timing_model also gives to hold. The
-# earliest clock-to-output of the routed block is listed beside it, and how far the model lies above it.
+# earliest clock-to-output of the routed block is listed beside it, and how far the model lies above it. A port
+# that the reference records without a timed path must have no arc in the model either.
 puts "model     $model_file"
 puts "reference $reference_file"
 puts "tolerance $tolerance ps on setup, hold and latest clock-to-output; derated: the block's own figure with the SDC's derates"
 puts [format "%-18s %-10s %-9s %9s %9s %7s %9s" port arc clock model routed diff derated]
 set compared 0
 set missing 0
+set untimed 0
 set worst 0.0
 set earliest_gap 0.0
 foreach entry $sample {
@@ -117,14 +119,19 @@ foreach entry $sample {
   }
   foreach arc $arcs model [list $model_max $model_min] routed [list $routed_max $routed_min] \
     derated [list $derated_max $derated_min] {
+    if {$model eq "none" && $routed eq "none"} {
+      puts [format "%-18s %-10s %-9s %9s %9s" $name $arc $clock none none]
+      incr untimed
+      continue
+    }
     if {$model eq "none" || $routed eq "none"} {
       puts [format "%-18s %-10s %-9s %9s %9s" $name $arc $clock $model $routed]
-      lappend problems "$name $arc: no arc in the model ($model) or no path in the routed block ($routed)"
+      lappend problems "$name $arc: an arc on one side only, model $model, routed block $routed"
       incr missing
       continue
     }
     set diff [expr {$model - $routed}]
-    puts [format "%-18s %-10s %-9s %9.1f %9.1f %7.1f %9.1f" $name $arc $clock $model $routed $diff $derated]
+    puts [format "%-18s %-10s %-9s %9.1f %9.1f %7.1f %9s" $name $arc $clock $model $routed $diff $derated]
     if {$arc eq "earliest"} {
       set earliest_gap [expr {max($earliest_gap, $diff)}]
       continue
@@ -138,6 +145,7 @@ foreach entry $sample {
   }
 }
 puts [format "earliest  the routed block's earliest clock-to-output lies up to %.1f ps below the model's" $earliest_gap]
+puts "untimed   $untimed arcs absent from both the model and the routed block"
 
 foreach problem $problems {
   puts "problem: $problem"
@@ -146,5 +154,8 @@ if {[llength $problems]} {
   puts "FAIL: [file tail $model_file]: [llength $problems] of [expr {$compared + $missing}] arcs off or missing"
   exit 1
 }
-puts [format "PASS: %s: %d arcs of %d ports agree with the routed block within %.1f ps (worst %.1f ps)" \
-  [file tail $model_file] $compared [llength $sample] $tolerance $worst]
+if {!$compared} {
+  fail "[file tail $model_file]: no arc compared"
+}
+puts [format "PASS: %s: %d arcs of %d ports agree with the routed block within %.1f ps (worst %.1f ps), %d absent from both" \
+  [file tail $model_file] $compared [llength $sample] $tolerance $worst $untimed]

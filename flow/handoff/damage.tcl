@@ -16,13 +16,17 @@ proc write {path text} {
 
 switch $kind {
   model {
-    # The setup arc of pass_in[259] is made 60 ps longer.
+    # The setup arc of one input port is made 60 ps longer.
+    set port [lindex $argv 3]
     set text [slurp $input]
-    set pin [string first {pin("pass_in[259]")} $text]
+    set pin [string first "pin(\"$port\")" $text]
     set arc [string first {timing_type : setup_rising;} $text $pin]
     set next [string first {pin(} $text [expr {$pin + 1}]]
-    if {$pin < 0 || $arc < 0 || $arc > $next} {
-      puts "no setup arc on pass_in\[259\] in $input"
+    if {$next < 0} {
+      set next [string length $text]
+    }
+    if {$port eq "" || $pin < 0 || $arc < 0 || $arc > $next} {
+      puts "no setup arc on '$port' in $input"
       exit 1
     }
     foreach count {1 2} {
@@ -30,10 +34,24 @@ switch $kind {
       set value [string range $text {*}$span]
       set damaged [format %.5f [expr {$value + 60.0}]]
       set text [string replace $text {*}$span $damaged]
-      puts "pass_in\[259\] setup: $value ps made $damaged ps"
+      puts "$port setup: $value ps made $damaged ps"
       set arc [expr {[lindex $span 0] + [string length $damaged]}]
     }
     write $output $text
+  }
+  drop-arc {
+    # The timing groups of one port are taken out, so that the model has no arc there.
+    set port [lindex $argv 3]
+    set text [slurp $input]
+    set pin [string first "pin(\"$port\")" $text]
+    set end [string first "\n    \}\n" $text $pin]
+    set arc [string first "      timing() \{" $text $pin]
+    if {$port eq "" || $pin < 0 || $end < 0 || $arc < 0 || $arc > $end} {
+      puts "no arc on '$port' in $input"
+      exit 1
+    }
+    write $output [string replace $text $arc $end]
+    puts "$port: its arcs taken out"
   }
   abstract {
     # fec_data[100] is moved from its north-edge layer to M6.
@@ -76,8 +94,19 @@ switch $kind {
       exit 1
     }
   }
+  sdc {
+    # The cut of the scan flops' D pins is taken out, so that the data ports reach checks in shift.
+    set lines [split [slurp $input] \n]
+    set cut [lsearch -glob $lines {set_false_path -to \[get_pins -of_objects $scan_flops *}]
+    if {$cut < 0} {
+      puts "no cut of the scan flops' D pins in $input"
+      exit 1
+    }
+    write $output [join [lreplace $lines $cut $cut] \n]
+    puts "the cut of the scan flops' D pins taken out"
+  }
   default {
-    puts "usage: damage.tcl model|abstract|spef INPUT OUTPUT"
+    puts "usage: damage.tcl model|drop-arc INPUT OUTPUT PORT, or abstract|spef|sdc INPUT OUTPUT"
     exit 1
   }
 }

@@ -9,6 +9,8 @@ parser = argparse.ArgumentParser()
 parser.add_argument("handoff")
 parser.add_argument("--results", required=True)
 parser.add_argument("--parasitics", required=True)
+parser.add_argument("--modes", default="func shift")
+parser.add_argument("--corners", default="SS TT FF")
 args = parser.parse_args()
 
 
@@ -30,6 +32,19 @@ changed = [line[3:] for line in git("status", "--porcelain").splitlines() if lin
 odb = os.path.join(args.results, "6_final.odb")
 if not os.path.exists(odb):
     sys.exit(f"FAIL: no database at {odb}")
+
+# EXPECTED VIEWS
+# Each mode and corner has a timing model and an SDC of its own. The SPEF is one file or one a corner.
+expected = ["gds/spree_lhm.gds", "lef/spree_lhm.lef", "netlist/spree_lhm.v", "netlist/spree_lhm.pg.v"]
+for mode in args.modes.split():
+    for corner in args.corners.split():
+        expected += [f"lib/spree_lhm_{mode}_{corner}.lib", f"sdc/spree_lhm_{mode}_{corner}.sdc"]
+absent = [name for name in expected if not os.path.isfile(os.path.join(args.handoff, name))]
+spef = os.path.join(args.handoff, "spef")
+if not (os.path.isdir(spef) and any(name.endswith(".spef") for name in os.listdir(spef))):
+    absent.append("spef/*.spef")
+if absent:
+    sys.exit(f"FAIL: views missing from {args.handoff}: {', '.join(absent)}")
 
 lines = [
     "Spree-LHM hand-off views",
@@ -66,4 +81,5 @@ for relative in views:
 
 with open(os.path.join(args.handoff, "MANIFEST.txt"), "w") as stream:
     stream.write("\n".join(lines) + "\n")
-print(f"manifest: {len(views)} views, commit {commit[:12]}{' with local changes' if changed else ''}")
+models = sum(1 for name in views if name.startswith("lib/"))
+print(f"manifest: {len(views)} views ({models} timing models), commit {commit[:12]}{' with local changes' if changed else ''}")

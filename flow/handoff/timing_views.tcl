@@ -143,62 +143,88 @@ close $stream
 # write_timing_model sets the SDC's port delays, loads and derates aside. The reference figures are taken the
 # same way: each sampled port gets a delay of 0 against its own clock, and the derates are taken off after the
 # derated figures have been read.
-if {$mode eq "func"} {
-  set model_file $out/lib/spree_lhm_func_$corner.lib
-  file mkdir [file dirname $model_file]
-  read_parasitics
-  write_timing_model -library_name spree_lhm_func_$corner -cell_name spree_lhm $model_file
-  puts "wrote     $model_file ([expr {[clock seconds] - $start}] s)"
+set model_file $out/lib/spree_lhm_${mode}_$corner.lib
+file mkdir [file dirname $model_file]
+read_parasitics
+write_timing_model -library_name spree_lhm_${mode}_$corner -cell_name spree_lhm $model_file
+puts "wrote     $model_file ([expr {[clock seconds] - $start}] s)"
 
-  # One or more ports of each group: {port clock}. The scan inputs have no setup check in func, so the scan group
-  # is sampled at its outputs. fec_data[79] and scan_out[0] had their buffers 101 and 204 um from their pins
-  # in route 6.
-  set sample {
-    rx_data_0[0] rx_clk_0   rx_data_2[64] rx_clk_2   rx_data_4[127] rx_clk_4   rx_valid_1 rx_clk_1   rx_valid_3 rx_clk_3
-    fec_data[0] core_clk    fec_data[79] core_clk    fec_data[300] core_clk   fec_data[511] core_clk    fec_valid core_clk
-    fec_epoch[2] core_clk
-    fov_ack core_clk        fov_far_epoch[1] core_clk fov_far_map[7] core_clk
-    fov_req_valid core_clk  fov_req_epoch[3] core_clk fov_req_map[11] core_clk
-    pass_in[0] core_clk     pass_in[259] core_clk    pass_in[519] core_clk
-    pass_out[0] core_clk    pass_out[259] core_clk   pass_out[519] core_clk
-    apb_psel apb_clk        apb_penable apb_clk      apb_pwrite apb_clk        apb_paddr[2] apb_clk  apb_pwdata[31] apb_clk
-    apb_prdata[0] apb_clk   apb_prdata[31] apb_clk   apb_pready apb_clk        apb_pslverr apb_clk
-    telem_tdata[0] apb_clk  telem_tdata[31] apb_clk  telem_tvalid apb_clk      telem_tlast apb_clk
-    telem_tready apb_clk    irq apb_clk
-    scan_out[0] core_clk    scan_out[12] rx_clk_2    scan_out[15] apb_clk
-  }
-  foreach {name clock} $sample {
-    set port [get_ports $name]
-    if {[get_property $port direction] eq "input"} {
-      set_input_delay -clock $clock 0 $port
-    } else {
-      set_output_delay -clock $clock 0 $port
-    }
-  }
-
-  read_parasitics
-  set derated {}
-  foreach {name clock} $sample {
-    dict set derated $name [port_figures $name]
-  }
-  unset_timing_derate
-  set stream [open $work/reference_func_$corner.txt w]
-  puts $stream "# port direction clock period(ps) nominal(max min) derated(max min); inputs: setup and hold margin, outputs: clock to output"
-  foreach {name clock} $sample {
-    set nominal [port_figures $name]
-    set period [get_property [get_clocks $clock] period]
-    set direction [get_property [get_ports $name] direction]
-    puts $stream [join [concat [list $name $direction $clock $period] $nominal [dict get $derated $name]]]
-    if {"none" in $nominal} {
-      lappend problems "$name has no timed path to or from $clock"
-    }
-  }
-  foreach port [get_ports *] {
-    puts $stream "port [get_full_name $port] [get_property $port direction]"
-  }
-  close $stream
-  puts "wrote     $work/reference_func_$corner.txt ([expr {[clock seconds] - $start}] s)"
+# SAMPLE
+# One or more ports of each group: {port clock}. The scan inputs have no setup check in func, so the scan group
+# is sampled at its outputs there. fec_data[79] and scan_out[0] had their buffers 101 and 204 um from their pins
+# in route 6.
+set sample {
+  rx_data_0[0] rx_clk_0   rx_data_2[64] rx_clk_2   rx_data_4[127] rx_clk_4   rx_valid_1 rx_clk_1   rx_valid_3 rx_clk_3
+  fec_data[0] core_clk    fec_data[79] core_clk    fec_data[300] core_clk   fec_data[511] core_clk    fec_valid core_clk
+  fec_epoch[2] core_clk
+  fov_ack core_clk        fov_far_epoch[1] core_clk fov_far_map[7] core_clk
+  fov_req_valid core_clk  fov_req_epoch[3] core_clk fov_req_map[11] core_clk
+  pass_in[0] core_clk     pass_in[259] core_clk    pass_in[519] core_clk
+  pass_out[0] core_clk    pass_out[259] core_clk   pass_out[519] core_clk
+  apb_psel apb_clk        apb_penable apb_clk      apb_pwrite apb_clk        apb_paddr[2] apb_clk  apb_pwdata[31] apb_clk
+  apb_prdata[0] apb_clk   apb_prdata[31] apb_clk   apb_pready apb_clk        apb_pslverr apb_clk
+  telem_tdata[0] apb_clk  telem_tdata[31] apb_clk  telem_tvalid apb_clk      telem_tlast apb_clk
+  telem_tready apb_clk    irq apb_clk
+  scan_out[0] core_clk    scan_out[12] rx_clk_2    scan_out[15] apb_clk
 }
+set untimed {}
+
+# Shift times every data port against scan_clk, and every chain's ports are sampled. The SDC cuts the scan flops'
+# D pins, so the data inputs other than scan_in reach no check and are sampled to show that the model has no arc
+# there either.
+if {$mode eq "shift"} {
+  set functional $sample
+  set sample {}
+  foreach {name clock} $functional {
+    if {![string match scan_* $name]} {
+      lappend sample $name scan_clk
+      if {[get_property [get_ports $name] direction] eq "input"} {
+        lappend untimed $name
+      }
+    }
+  }
+  for {set chain 0} {$chain < 16} {incr chain} {
+    lappend sample scan_in\[$chain\] scan_clk scan_out\[$chain\] scan_clk
+  }
+}
+
+foreach {name clock} $sample {
+  set port [get_ports $name]
+  if {[get_property $port direction] eq "input"} {
+    set_input_delay -clock $clock 0 $port
+  } else {
+    set_output_delay -clock $clock 0 $port
+  }
+}
+
+read_parasitics
+set derated {}
+foreach {name clock} $sample {
+  dict set derated $name [port_figures $name]
+}
+unset_timing_derate
+set reference_file $work/reference_${mode}_$corner.txt
+set stream [open $reference_file w]
+puts $stream "# port direction clock period(ps) nominal(max min) derated(max min); inputs: setup and hold margin, outputs: clock to output; none: no timed path"
+foreach {name clock} $sample {
+  set nominal [port_figures $name]
+  set period [get_property [get_clocks $clock] period]
+  set direction [get_property [get_ports $name] direction]
+  puts $stream [join [concat [list $name $direction $clock $period] $nominal [dict get $derated $name]]]
+  set figures [concat $nominal [dict get $derated $name]]
+  if {$name in $untimed} {
+    if {[llength [lsearch -all -exact -not $figures none]]} {
+      lappend problems "$name has a timed path to or from $clock ($figures), but is sampled as having none"
+    }
+  } elseif {"none" in $figures} {
+    lappend problems "$name has no timed path to or from $clock"
+  }
+}
+foreach port [get_ports *] {
+  puts $stream "port [get_full_name $port] [get_property $port direction]"
+}
+close $stream
+puts "wrote     $reference_file ([expr {[clock seconds] - $start}] s), [llength $untimed] of [expr {[llength $sample] / 2}] sampled ports without a timed path"
 
 # READ BACK
 # The written SDC must read on the block as it stands, with the measured arrivals.
