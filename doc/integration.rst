@@ -40,10 +40,11 @@ folder. Each timing session loads one corner only, so no view mixes corners.
      - ``lef/spree_lhm.lef``
      - ``write_abstract_lef -bloat_occupied_layers``, M8 and M9 opened again
        (section Outline and layers)
-   * - Timing models, functional mode
-     - ``lib/spree_lhm_func_SS.lib``, ``_TT``, ``_FF``
-     - ``write_timing_model``, one session a corner, sign-off SPEF, no
-       driving cell
+   * - Timing models
+     - ``lib/spree_lhm_func_SS.lib``, ``_TT``, ``_FF`` and
+       ``lib/spree_lhm_shift_SS.lib``, ``_TT``, ``_FF``
+     - ``write_timing_model``, one session for each mode and corner,
+       sign-off SPEF, no driving cell
    * - Netlists
      - ``netlist/spree_lhm.v``, ``netlist/spree_lhm.pg.v`` (with supply pins)
      - ``write_verilog``, taps, fill and decaps left out
@@ -57,7 +58,7 @@ folder. Each timing session loads one corner only, so no view mixes corners.
    * - Reports
      - ``reports/``
      - the Gray bus report at both corners, the abstract read-back, the
-       netlist and SPEF check and the model checks
+       netlist and SPEF check, the port buffer check and the model checks
    * - Manifest
      - ``MANIFEST.txt``
      - size and sha256 of every view, the commit and any local changes
@@ -470,6 +471,18 @@ timed against the chain's own clock there. Only functional mode and shift are
 constrained. Capture with ``scan_mode`` = 1 and ``scan_en`` = 0 has no SDC and
 was not timed, and no patterns were generated.
 
+In shift the D pins of the scan flops have no setup or hold check, because
+``scan_en`` holds every SE pin at 1 and the flop then loads the inverse of SI
+whatever D is. The netlist check of ``make scan-sim`` holds this on the final
+netlist. It walks each chain from ``scan_in[i]`` through its flops and the
+buffers and hold cells between them to ``scan_out[i]``, and every chain must
+have the chain list's length. All 13,231 scan flops of route 7 lie on exactly
+one chain, and every SE pin traces back to ``scan_en`` through buffers only
+(410 of them). The check also reads from the scan cell's model that with SE at
+1 the next state does not depend on D. The shift simulation through every chain
+then exercises the exception on every flop. ``make scan-sim-damaged-se`` ties
+one SE pin low, and the check stops on that flop.
+
 Constraints
 -----------
 
@@ -522,14 +535,28 @@ Timing models
 
 Each model is one cell, ``spree_lhm``, with setup and hold arcs at the inputs,
 clock-to-output arcs indexed by load at the outputs, and the insertion of each
-tree on its clock pin. ``scan_mode``, ``scan_en`` and ``scan_clk`` are held by
-case analysis and have no arcs, so there is no model for scan shift. ``VDD`` and
-``VSS`` appear as pins without arcs.
+tree on its clock pin. ``VDD`` and ``VSS`` appear as pins without arcs. Neither
+mode's model has arcs on ``scan_mode`` or ``scan_en``, so the top applies each
+mode's case analysis itself.
+
+- The functional models hold the seven functional clocks. ``scan_clk`` is held
+  at 0 there and has no arcs.
+- The shift models are written with the shift constraints, ``scan_mode`` and
+  ``scan_en`` at 1 and the functional clock pins at 0. They hold one clock,
+  ``scan_clk``, whose pin carries the insertion of the whole shift tree, 168 to
+  529 ps at SS (118 to 397 ps at TT, 91 to 327 ps at FF), since it reaches every
+  chain's registers. The 1,106 outputs have clock-to-output arcs and the 16
+  scan inputs setup and hold arcs. The reset pins carry the 500 ps bound as a
+  setup arc. The shift constraints cut the scan flops' D pins, so no other
+  data input has an arc.
 
 The hand-off checks every model in OpenSTA against the routed block at its
-corner, with the same SDC and SPEF: setup and hold at 20 inputs and the latest
-clock-to-output at 21 outputs, covering every group of ports. The tolerance is
-10 ps.
+corner, with the same SDC and SPEF. The functional check compares setup and hold
+at 20 inputs and the latest clock-to-output at 21 outputs, covering every group
+of ports. The shift check compares all 16 ``scan_in`` and all 16 ``scan_out``
+ports and the 18 other outputs of the functional sample, and it requires the
+20 other sampled inputs to have no arc in the model and no timed path in the
+block. The tolerance is 10 ps.
 
 .. list-table::
    :header-rows: 1
@@ -551,40 +578,70 @@ clock-to-output at 21 outputs, covering every group of ports. The tolerance is
      - 1.6 ps
      - up to 18.3 ps
 
-All three model checks passed. The worst difference at every corner is the
+.. list-table::
+   :header-rows: 1
+
+   * - Corner, shift
+     - Arcs within 10 ps (route 7)
+     - Worst difference
+     - Earliest clock-to-output below the model's
+   * - SS
+     - 66 of 66
+     - 1.8 ps
+     - up to 42.0 ps
+   * - TT
+     - 66 of 66
+     - 1.6 ps
+     - up to 28.3 ps
+   * - FF
+     - 66 of 66
+     - 1.6 ps
+     - up to 21.6 ps
+
+All six model checks passed. The worst difference at every corner is the
 latest clock-to-output of ``apb_prdata[0]``, where the model is early by the
-figure shown.
+figure shown. In shift, ``scan_in[13]`` needs the most hold, 245.8 ps after the
+``scan_clk`` edge at the pin at SS, and ``scan_in[3]`` the most setup, 171.1 ps.
 
 The flow places every port buffer at the core site nearest its pin before the
 placement's repair, and the end of each scan chain feeds a second buffer at
 its ``scan_out`` pin. An output's clock-to-output arc therefore includes the
 wire from the logic to the pin, and only the short stub from the buffer to the
-pin is left to the model as load. The setup and hold arcs of the inputs agreed
-exactly in route 6 already. In route 7's final DEF (read once, not by a
-project check) 1,071 of the 1,106 outputs are driven from within 9 um of their
-pins. The buffers of the APB read outputs
-(``apb_prdata``, ``apb_pready``, ``apb_pslverr``) moved again after that step
-and stand 20 to 32 um away, and that of ``irq`` 18 um. Five of these ports are
-in the check's sample and agree within 1.8 ps. In route 6 some port buffers
-stood 100 um and more from their pins, and the FF model was 10.3 ps early on
-``scan_out[0]``. In route 7 that arc agrees within 0.4 ps at every corner, and
-so does ``fec_data[79]``, which the sample now includes.
+pin is left to the model as load. The port buffer check of the hand-off holds
+the cell on every port's net within 6 um of its pin. Route 7 misses it with 198
+of its 2,393 port cells, the worst 31.7 um away (``apb_prdata[18]``). The
+legalizer moved the 119 west-edge buffers out of the exclusive west column, and
+hold repair put delay cells on 1,249 input port nets between pin and buffer.
+1,071 of the 1,106 outputs are driven from within 9 um. The APB read outputs,
+five of which are in the model check's sample, agree within 1.8 ps. The flow
+now keeps the buffers at their pins, in the compact outline's layout, and the
+miss stays open for release 1.0 (``handoff-port-buffers-frozen`` in
+signoff/pending). In route 6 some port buffers stood 100 um and more from their
+pins, and the FF model was 10.3 ps early on ``scan_out[0]``. In route 7 that
+arc agrees within 0.4 ps at every corner, and so does ``fec_data[79]``.
 
-A copy of the SS model with one setup arc 60 ps longer fails the check on that
-arc, a copy of the abstract with one north pin on M6 fails the read-back, and a
-copy of the SPEF without the net at ``pass_in[259]`` fails both the netlist
-check and the timing session (``make handoff-check-damaged``). On route 7's
-views each of the three fails on exactly its damage.
+``make handoff-check-damaged`` gives each check a damaged input, and on route
+7's views each fails on exactly its damage: a copy of the SS func model with one
+setup arc 60 ps longer, a copy of the SS shift model with the ``scan_in[9]``
+setup arc 60 ps longer and one without the ``scan_out[3]`` arc, a copy of the
+abstract with one north pin on M6, a copy of the SPEF without the net at
+``pass_in[259]`` (in the netlist check and in a timing session), a shift SDC
+without the cut of the D pins, a hand-off folder without the SS shift model
+(the manifest), and a copy of the database with the buffer of
+``fec_data[100]`` moved 40 um from its pin.
 
 Two things are left out of every model by ``write_timing_model``, and the top
 must allow for them:
 
 - The block's derates. The models hold nominal delays. With the derates of the
   SDC the block's own setup and hold margins at the sampled ports are up to
-  27 ps larger at SS, 20 ps at TT and 17 ps at FF.
+  27 ps larger at SS, 20 ps at TT and 17 ps at FF in functional mode, and up
+  to 55.8 ps (setup) and 50.3 ps (hold) at SS in shift.
 - The earliest clock-to-output. An arc holds one figure, the latest, which a
   top also uses for hold. The block's earliest arrival at its outputs lies up
-  to 18.3 ps below it at FF, and up to 30.5 ps with the derates.
+  to 18.3 ps below it at FF, and up to 30.5 ps with the derates. In shift it
+  lies up to 105.6 ps below it at SS with the derates (``scan_out[15]``) and
+  43.4 ps at FF.
 
 We therefore ask the top to close hold across the block's edge in flat timing
 (the netlist, the SPEF and the SDC's exceptions) or with those margins added.
@@ -669,8 +726,8 @@ The sign-off passed with these limits, which its notes state:
 - Equivalence with the RTL was checked with ``scan_en`` and ``scan_mode`` at
   0, and the scan outputs were not compared.
 - In shift the D inputs of the scan flops are cut as false paths, since
-  ``scan_en`` is 1 and they capture nothing. The sign-off does not prove
-  this exception, which rests on the scan flop's function.
+  ``scan_en`` is 1 and they capture nothing. The sign-off does not prove this
+  exception. ``make scan-sim`` proves it on the final netlist (section Scan).
 - Power and IR drop are estimates, because the SRAM views are typical only.
 
 .. list-table::

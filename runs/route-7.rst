@@ -222,9 +222,100 @@ What stays open
   repair_design sizes a round's new buffers on estimated wires. Sizing them
   on routed wires within the first round was not tried.
 - The buffers of the 34 APB read outputs stand 20 to 32 um from their pins in
-  the final DEF, and that of ``irq`` 18 um, although the flow placed them at
-  their pins (read once from the DEF, not by a project check). Why they moved
-  is not known, and no check holds port buffers at their pins after
-  placement. Their model arcs agree within 1.8 ps.
+  the final database, and that of ``irq`` 18 um, although the flow placed them
+  at their pins. The cause is traced in the next section. Their model arcs
+  agree within 1.8 ps.
 - The placer's swing between routes 3 to 7 (457k, 516k, 516k, 457k and 455k
   um of HPWL after legalization) is not understood.
+
+Port buffers after placement
+----------------------------
+
+After release 1.0 the port buffer positions were measured in every saved stage
+database of route 7 with the hand-off's port buffer check
+(``flow/handoff/check_port_buffers.tcl``). It takes the one cell on each port's
+net and measures from the pin's centre to the nearest point of the cell.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Port cells
+     - Beyond 6 um
+     - Beyond 20 um
+     - Worst (um)
+   * - global placement (3_3)
+     - 2,361
+     - 1,275
+     - 167
+     - 117.4
+   * - port buffers placed, repair (3_4)
+     - 2,361
+     - 0
+     - 0
+     - 2.0
+   * - detailed placement (3_5)
+     - 2,361
+     - 119
+     - 35
+     - 30.3
+   * - clock tree (4_cts)
+     - 2,393
+     - 194
+     - 40
+     - 31.0
+   * - global route to final (5_1 to 6_final)
+     - 2,393
+     - 198
+     - 41
+     - 31.7
+
+The step that moves them is the detailed placement of the placement stage. The
+west column is an exclusive fence, 6 um wide over the whole core height, so
+every west-edge port buffer that ``port_buffers.tcl`` places lies inside it.
+fence_adopt.tcl skips fences narrower than 10 um (meant for the clock mux
+fences), so these buffers joined no fence, and the legalizer moved all 119 of
+them out of the exclusive column, along the full 0.54 um gap where it had no
+room (``max displacement 28.6 u`` in the 3_5 log). Running detailed_placement
+again on the 3_4 database gives the same positions. The clock tree and
+global-route legalizations add 1 to 4 um.
+
+Hold repair after the tree adds the rest. It put delay cells straight on 1,249
+input port nets, between the pin and the port buffer. Those cells stand 5 to
+12 um from the ``pass_in`` pins and 8 to 24 um from the west pins. At the final
+database 64 of the 198 cells beyond 6 um are west-edge buffers, 87 west-edge
+hold cells, 43 ``pass_in`` hold cells and 4 ``rx_data`` hold cells.
+
+The flow now marks each pin's net don't-touch and lets a port buffer that lies
+in a fence join it (2a02a0c). Replaying route 7's detailed placement on the 3_4
+database with the join left every buffer within 5.45 um (``pass_in[372]``,
+where the pins stand 0.128 um apart and the buffers stack a few rows deep).
+The don't-touch part was tried on the ECO's repair only, where it gave the same
+result as route 7. Both go into the compact outline's first layout; release
+1.0 keeps its layout and fails the new check, which signoff/pending lists.
+
+
+Release 1.0.1 views
+-------------------
+
+The views of release 1.0.1 were built from route 7's database at 1ca1355 with
+the sign-off's SPEFs (``make handoff``, then ``make handoff-check-damaged``,
+with ``HANDOFF_RESULTS`` and ``HANDOFF_PARASITICS`` naming route 7's folders).
+``make handoff`` ended with status 0 after 1,088 s and wrote a manifest of 28
+views, six of them timing models, naming the commit and the database's sha256.
+
+.. code-block:: text
+
+   model shift_SS: PASS: spree_lhm_shift_SS.lib: 66 arcs of 70 ports agree with the routed block within 10.0 ps (worst 1.8 ps), 40 absent from both
+   model shift_TT: PASS: spree_lhm_shift_TT.lib: 66 arcs of 70 ports agree with the routed block within 10.0 ps (worst 1.6 ps), 40 absent from both
+   model shift_FF: PASS: spree_lhm_shift_FF.lib: 66 arcs of 70 ports agree with the routed block within 10.0 ps (worst 1.6 ps), 40 absent from both
+   port buffers: FAIL: 198 of 2393 port buffers beyond 6.00 um of their pins, 0 ports without a buffer, 0 other problems
+   port buffers: open, listed in signoff/pending as handoff-port-buffers-frozen
+   make handoff: 1088 s, status 0
+
+The func models are byte for byte those of release 1.0. Every damaged input of
+``make handoff-check-damaged`` failed on exactly its damage, the port buffer
+moved 40 um included (41.92 um in the check). ``make scan-sim`` on route 7's
+final netlist found all 13,231 scan flops on the 16 chains and every SE pin
+driven from ``scan_en`` through 410 buffers, and ``make scan-sim-damaged-se``
+stopped on the flop whose SE pin was tied low.

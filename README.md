@@ -34,10 +34,23 @@ corner.
 The release run (`signoff run --release` at fd5f6a6, whose design, bench,
 constraints and flow are those of 4b9938c) ends **SIGNOFF PASS**, 29 passed,
 its record check 17 of 17 within 2% of runs/signoff.csv. The release commit
-is tagged v1.0. After the tag, the one change to the flow is the message ID of
-flow/port_buffers.tcl's error for a block without port buffers (FLW 952, as
-FLW 950 already names the fence adoption); that error never fired, so no
-figure changes.
+is tagged v1.0.
+
+Release 1.0.1 is a patch of release 1.0's hand-off, built from route 7's routed
+database with the layout, RTL and constraints unchanged. It adds the timing
+models of scan shift, the port buffer check and the proof of shift mode's
+false path to the scan flops' D pins (section Hand-off views). The port buffer
+check fails on route 7 (198 of 2,393 port cells beyond 6 um of their pins,
+worst 31.7 um), which stays open in signoff/pending. The cause is traced in
+runs/route-7.rst, and the flow fix goes into the compact outline's layout.
+
+Main has moved on since release 1.0 for the compact outline derivative
+(release 1.1, `make OUTLINE=compact`, below). Its flow changes touch scripts
+that release 1.0's outline runs too: one func SDC for the flow and sign-off,
+the outline settings, the port buffers and the fence adoption. Release 1.0's
+layout was built by v1.0, and `make signoff` on main rebuilds it with those
+changes; that rebuild has not been run yet, so release 1.0's figures are those
+of route 7.
 
 The RTL is frozen, and the outline with it (die 240.006 x 122.003 um, core
 235.926 x 117.720 um, set explicitly in the flow and held by the floorplan
@@ -51,13 +64,9 @@ again (finding 21, bench case in `test=apb`). Route 7 changed only the flow:
 every port buffer is placed at its pin before the placement's repair, and each
 scan chain ends in a second buffer at its `scan_out` pin, so the timing models
 carry the wire from the logic to the pin. In route 6 the FF model missed
-10.3 ps of one such wire on `scan_out[0]`. Some buffers still move later: in
-route 7's final DEF the 34 APB read outputs are driven from 20 to 32 um away
-and `irq` from 18 um, for a reason not yet found (read once from the DEF, not
-by a project check). Five of them are in the model check's sample and agree
-within 1.8 ps.
+10.3 ps of one such wire on `scan_out[0]`.
 
-Still open, in signoff/pending as the project's own row:
+Still open, in signoff/pending as the project's own rows:
 
 - The unbounded proof for the lane 3 stop-seen mutant (`make
   formal-stop-seen`) is a listed miss. The mutant is not equivalent (`make
@@ -65,6 +74,8 @@ Still open, in signoff/pending as the project's own row:
   difference reaches the ports only at a join window boundary that the
   specification does not fix, so no bench case kills it (design review,
   finding 18). The mutant is not in the sign-off's draw.
+- Release 1.0's port buffers: 198 of its 2,393 port cells stand beyond 6 um of
+  their pins, the worst 31.7 um (`make handoff`, port buffer check).
 
 | Target | Goal | Measured (route 7 unless named) | Source |
 |---|---|---|---|
@@ -99,14 +110,40 @@ section Sign-off's skew figure).
 
 `make handoff` (run by `make signoff`) builds every view from the final
 database into `build/handoff`, checks each, and writes a manifest with the
-commit: the GDS, a LEF abstract (read back and compared with the floorplan),
-Liberty timing models for func at SS, TT and FF (each written in a session with
-one corner loaded and checked against the routed block's own timing at a
-sample of ports in every group), the netlist with and without supply pins,
-SPEF, the SDC of each mode for the integrator (constraints/integration), and
-the Gray bus report. runs/gray-buses.rst is an excerpt of that report. The
-integration notes tell a top-level team how to place, time, power and test the
-block.
+commit and the database: the GDS, a LEF abstract (read back and compared with
+the floorplan), Liberty timing models for func and for scan shift at SS, TT and
+FF (each written in a session with one corner loaded and checked against the
+routed block's own timing at a sample of ports in every group, all 16 scan
+inputs and outputs in shift), the netlist with and without supply pins, SPEF,
+the SDC of each mode for the integrator (constraints/integration), and the Gray
+bus report. It also holds every port buffer within 6 um of its pin.
+runs/gray-buses.rst is an excerpt of the Gray bus report. The integration notes
+tell a top-level team how to place, time, power and test the block.
+
+| View check on route 7 (release 1.0.1) | Result |
+|---|---|
+| func models SS, TT, FF | 61 of 61 arcs within 10 ps; worst 1.8, 1.7, 1.6 ps |
+| shift models SS, TT, FF | 66 of 66 arcs within 10 ps; worst 1.8, 1.6, 1.6 ps; 1,129 ports with arcs |
+| port buffers within 6 um | fails: 198 of 2,393 beyond, worst 31.7 um (open, signoff/pending) |
+| abstract, netlist and SPEF | pass |
+| each check on its damaged input | fails on exactly its damage |
+
+The shift models hold `scan_clk` alone, with the insertion of the whole shift
+tree on its pin (168 to 529 ps at SS). In shift the D pins of the scan flops are
+cut as false paths, since `scan_en` holds SE at 1. `make scan-sim` proves this
+on the final netlist: all 13,231 scan flops lie on exactly one of the 16
+chains, and every SE pin is driven from `scan_en` through buffers only.
+
+## Compact outline derivative
+
+`make OUTLINE=compact` builds the same frozen netlist at 65% starting
+utilization instead of the requirements' 50%: die 210.816 x 107.693 um
+(22,704 um2, 22.5% smaller), both ring RAMs in the east column under the
+pass-through bus, fences at 70% and the M5 and M6 straps at 4.32 um. It builds
+into `build/compact` and signs off with signoff/spree_lhm_compact.toml. It is
+not signed off yet. Its floorplan check passes (129 items, 65.2% at floorplan),
+its placement legalized at 434,000 um of HPWL, and its first clean `make
+signoff` had not finished when this was written (runs/compact-1.rst).
 
 ## Using it
 
@@ -117,12 +154,12 @@ protocol models.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model self-checks, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement with its checks, the floorplan check (and its failure on a damaged copy), and `signoff run --early` on the placed database |
+| `make ci` | the test command: model self-checks, `signoff run --only lock,design,bench,coverage,mutants`, and for both outlines the flow through placement with its checks, the floorplan check (and its failure on a damaged copy and on the other outline's values), and `signoff run --early` on the placed database |
 | `make check` | lock, design, bench, coverage and mutants by `signoff` |
 | `make signoff` | the whole flow from a clean checkout to GDS, the ECO stage and its further rounds included, then the full `signoff run` and our own checks; prints its run time; `SIGNOFF_ARGS=--record` writes the figures to runs/signoff.csv |
 | `make sim TEST=lock` | one bench run, local Verilator build |
 | `make model` | both Murphi models (outside CI, about three minutes) |
-| `make flow-place`, `flow-cts`, `flow-grt`, `flow-route`, `flow-eco`, `flow-eco-round`, `flow-finish` | the flow to each stage under `build/flow`; a stage reruns only when the content of its inputs changes |
+| `make flow-place`, `flow-cts`, `flow-grt`, `flow-route`, `flow-eco`, `flow-eco-round`, `flow-finish` | the flow to each stage under `build/flow` (`build/compact/flow` with `OUTLINE=compact`); a stage reruns only when the content of its inputs changes |
 | `make check-floorplan` | floorplan and scan targets on the placed database |
 | `make report-gray`, `report-clock-tree`, `report-cells` | Gray bus, clock tree and cell reports on the routed database, into `build/reports` |
 | `make report-worst-setup` | the ten worst func setup endpoints at SS with their start and end units, for the run records |
@@ -131,8 +168,8 @@ protocol models.
 | `make formal-stop-seen`, `formal-stop-seen-trace`, `formal-stop-seen-damaged`, `formal-stop-seen-release`, `formal-stop-seen-release-before`, `formal-stop-seen-overflow` | the lane 3 stop-seen mutant against the RTL on the read sub-assembly: the unbounded proof (a listed miss: undecided after 90 minutes, and the overflow target shows that it cannot pass), the 62-step trace against the lane write side as frozen before finding 20, the check failing on a lane that never arms, the release schedule of design review finding 21 with no difference through step 160 on the current RTL and the step-99 difference on the copy before its fix, and the step-473 difference after an overflow |
 | `make bench-clock-pause`, `bench-clock-pause-stuck` | the lane clock pause case of design review finding 20 alone, on the RTL and on the stuck-at-1 mutant (both pass) |
 | `make bench-release-pause`, `bench-release-pause-before` | the lane release and pause case of design review finding 21 alone, on the RTL (passes) and on the lane write side before its fix (must fail) |
-| `make handoff` | the hand-off views into `build/handoff`: GDS, LEF abstract, Liberty per corner, netlists, SPEF, SDC per mode, the Gray bus report and a manifest, each view checked |
-| `make reports-damaged`, `scan-sim-damaged`, `xcheck-damaged`, `pass-check-damaged`, `check-floorplan-damaged`, `handoff-check-damaged` | each own check run on a damaged input, where it must fail |
+| `make handoff` | the hand-off views into `build/handoff`: GDS, LEF abstract, Liberty per mode and corner, netlists, SPEF, SDC per mode and corner, the Gray bus report and a manifest, each view checked, and the port buffer check |
+| `make reports-damaged`, `scan-sim-damaged`, `scan-sim-damaged-se`, `xcheck-damaged`, `pass-check-damaged`, `check-floorplan-damaged`, `check-floorplan-other`, `handoff-check-damaged` | each own check run on a damaged input, where it must fail |
 
 Our own checks cover what `signoff` does not measure: the Gray bus bounds, clock
 tree insertion and skew with the SRAM clock pins counted, the SLVT share and the
