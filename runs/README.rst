@@ -198,3 +198,23 @@ run reaches the clock tree, global routing and detailed routing.
      - 0 (sign-off drc; 31,692 markers in rules that stock blocks break too)
      - 11,062 um2 of cells, 80,932 placed
      - route-7.rst
+   * - compact placement 0
+     - 6aef066 with the fence adoption change of 2a02a0c (working tree)
+     - detailed placement; global route of the placed block as a trial
+     - not judged
+     - not judged
+     - not run
+     - 0 (trial global route of the placed block, 30.5%)
+     - not run
+     - 65.2% at floorplan
+     - compact-1.rst
+   * - compact 1
+     - bd33107, one clean build
+     - global routing, then running
+     - +83.2 (flow, func SS after the tree)
+     - 0
+     - +9.6 (flow, after global route repair)
+     - 0 (32.7% of the resources)
+     - not yet
+     - 65.2% at floorplan
+     - compact-1.rst
