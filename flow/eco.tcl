@@ -144,12 +144,241 @@ set setup_miss [expr {[sta::worst_slack_cmd max] < 0}]
 set hold_miss [expr {[sta::worst_slack_cmd min] < 0}]
 set slew_miss [expr {[sta::max_slew_violation_count] > 0}]
 
+# RESIZE
+# A slew or capacitance miss on the routed wires is fixed in place: its driver takes a faster threshold flavour of
+# its own cell (R, then L, then SL). ASAP7's flavours of a cell differ only in their implant layers, so no cell
+# moves and no wire changes, and a twin is only tried if its pin and obstruction shapes match. The weakest twin
+# that keeps the net 10% inside its limits is taken (the margin of repair_design), else the weakest that meets them.
+# A miss that no twin fixes ends the session with exit code 2, and flow/eco.sh leaves it to a repair round.
+if {$::env(ECO_PHASE) eq "resize"} {
+  set block [ord::get_db_block]
+  set slvt_limit 0.35
+  set margin 0.10
+  set units {slew ps capacitance fF}
+
+  # Limit checks from the timer's report, each as {pin kind limit value slack}
+  proc limit_checks {args} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -no_line_splits {*}$args
+    set text [sta::redirect_string_end]
+    set checks {}
+    set kind ""
+    foreach line [split $text "\n"] {
+      if {[regexp {^max (slew|capacitance)$} $line -> kind]} {
+        continue
+      }
+      if {[regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+) \((VIOLATED|MET)\)$} $line -> pin limit value slack]} {
+        lappend checks [list $pin $kind $limit $value $slack]
+      } elseif {![regexp {^(\s*|Pin\s.*|-+|\[(WARNING|INFO) .*)$} $line]} {
+        error "eco: unparsed line in the limit report: $line"
+      }
+    }
+    return $checks
+  }
+
+  proc violations {} {
+    set checks [limit_checks -violators]
+    foreach kind {slew capacitance} count [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]] {
+      set listed [llength [lsearch -all -index 1 $checks $kind]]
+      if {$listed != $count} {
+        error "eco: the timer counts $count $kind misses and reports $listed"
+      }
+    }
+    return $checks
+  }
+
+  # Worst check on a net, as {share of the limit left, kind, value}
+  proc net_worst {net} {
+    set worst {}
+    foreach check [limit_checks -net $net] {
+      lassign $check pin kind limit value slack
+      set left [expr {$slack / $limit}]
+      if {$worst eq {} || $left < [lindex $worst 0]} {
+        set worst [list $left $kind $value]
+      }
+    }
+    if {$worst eq {}} {
+      error "eco: no limit checks on net [get_full_name $net]"
+    }
+    return $worst
+  }
+
+  # Pin and obstruction shapes on routing and cut layers
+  proc layout {master} {
+    set shapes {}
+    set boxes {}
+    foreach mterm [$master getMTerms] {
+      foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+          lappend boxes [$mterm getName] $box
+        }
+      }
+    }
+    foreach box [$master getObstructions] {
+      lappend boxes OBS $box
+    }
+    foreach {owner box} $boxes {
+      set layer [$box getTechLayer]
+      if {$layer eq "NULL" || [$layer getType] ni {ROUTING CUT}} {
+        continue
+      }
+      lappend shapes [list $owner [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    return [concat [$master getWidth] [$master getHeight] [lsort $shapes]]
+  }
+
+  proc swap {inst master} {
+    if {![replace_cell $inst [$master getName]]} {
+      error "eco: [get_full_name $inst] cannot take [$master getName]"
+    }
+  }
+
+  proc faster_twins {master} {
+    set flavours {R L SL}
+    if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} [$master getName] -> base flavour]} {
+      return {}
+    }
+    set twins {}
+    foreach faster [lrange $flavours [expr {[lsearch $flavours $flavour] + 1}] end] {
+      set twin [[ord::get_db] findMaster $base$faster]
+      if {$twin ne "NULL" && [layout $twin] eq [layout $master]} {
+        lappend twins $twin
+      }
+    }
+    return $twins
+  }
+
+  # Logic cells, as the cell report counts them
+  set cells 0
+  set slvt 0
+  foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock] || [regexp {^(TAPCELL|FILLER|DECAP|TIEHI|TIELO)} $name]} {
+      continue
+    }
+    incr cells
+    if {[string match *_SL $name]} {
+      incr slvt
+    }
+  }
+  set slvt_before $slvt
+
+  # A swap must not open a setup or hold miss in this mode.
+  set setup_floor [expr {min(0.0, [sta::worst_slack_cmd max])}]
+  set hold_floor [expr {min(0.0, [sta::worst_slack_cmd min])}]
+
+  # Passes over the drivers that miss. A driver behind another one's miss may only be fixed once its input is, so
+  # a pass that swaps something is followed by another.
+  set swaps 0
+  for {set pass 1} {$pass <= 4} {incr pass} {
+    set drivers [dict create]
+    set unfixed {}
+    foreach check [violations] {
+      lassign $check name kind limit value
+      set pin [sta::find_pin $name]
+      if {$pin eq "NULL"} {
+        error "eco: no pin $name"
+      }
+      set driver [sta::net_driver_pins [$pin net]]
+      if {[llength $driver] != 1 || [$driver is_top_level_port]} {
+        lappend unfixed [format "%s (%s %.1f %s, limit %.1f) has no single cell driving it" $name $kind $value \
+          [dict get $units $kind] $limit]
+        continue
+      }
+      set driver_name [get_full_name $driver]
+      set excess [expr {($value - $limit) / $limit}]
+      if {![dict exists $drivers $driver_name] || $excess > [lindex [dict get $drivers $driver_name] 0]} {
+        dict set drivers $driver_name [list $excess $name $kind $limit $value]
+      }
+    }
+    if {[dict size $drivers] == 0} {
+      break
+    }
+
+    set swapped 0
+    dict for {driver_name worst} $drivers {
+      lassign $worst excess name kind limit value
+      set driver [sta::find_pin $driver_name]
+      set inst [$driver instance]
+      set master [[sta::sta_to_db_inst $inst] getMaster]
+      set net [$driver net]
+      set choice {}
+      set refused ""
+      foreach twin [faster_twins $master] {
+        if {[string match *_SL [$twin getName]] && $slvt + 1 > $slvt_limit * $cells} {
+          set refused ", SLVT share at the limit"
+          continue
+        }
+        swap $inst $twin
+        lassign [net_worst $net] left
+        if {[sta::worst_slack_cmd max] < $setup_floor || [sta::worst_slack_cmd min] < $hold_floor} {
+          set refused ", a faster twin opens a timing miss"
+          continue
+        }
+        if {$left >= $margin || ($left >= 0 && $choice eq {})} {
+          set choice [list $twin $left]
+          if {$left >= $margin} {
+            break
+          }
+        }
+      }
+      swap $inst $master
+      if {$choice eq {}} {
+        set twins [lmap twin [faster_twins $master] {$twin getName}]
+        lappend unfixed [format "%s (%s %.1f %s, limit %.1f) driven by %s %s, %s%s" $name $kind $value \
+          [dict get $units $kind] $limit [get_full_name $inst] [$master getName] [expr {$twins eq {} ? \
+          "which has no faster twin of its layout" : "which none of [join $twins {, }] fixes"}] $refused]
+        continue
+      }
+      set twin [lindex $choice 0]
+      swap $inst $twin
+      if {[string match *_SL [$twin getName]]} {
+        incr slvt
+      }
+      lassign [net_worst $net] left after_kind after_value
+      puts $report [format "resize   %-5s %-24s %s -> %s  %s %s %.1f %s before (limit %.1f), worst on its net %s %.1f %s after" \
+        $mode [get_full_name $inst] [$master getName] [$twin getName] $name $kind $value [dict get $units $kind] $limit \
+        $after_kind $after_value [dict get $units $after_kind]]
+      incr swaps
+      incr swapped
+    }
+    if {$swapped == 0} {
+      break
+    }
+  }
+
+  puts $report [format "resize   %-5s %d cells swapped in place; SLVT %d -> %d of %d logic cells (%.1f%%, limit %.0f%%)" \
+    $mode $swaps $slvt_before $slvt $cells [expr {100.0 * $slvt / $cells}] [expr {100 * $slvt_limit}]]
+  set remaining [llength [violations]]
+  if {$remaining > 0} {
+    if {[llength $unfixed] == 0} {
+      lappend unfixed "$remaining misses remain after the last pass"
+    }
+    foreach line $unfixed {
+      puts $report "resize   $mode no swap: $line"
+    }
+    close $report
+    puts stderr "eco: resize left $remaining misses in $mode, see $::env(ECO_REPORT)"
+    exit 2
+  }
+  check_placement
+  close $report
+  write_db $::env(ECO_OUTPUT)
+  exit
+}
+
 if {$::env(ECO_PHASE) eq "measure"} {
   puts $report [slack_summary measured]
   close $report
   set decision [open $::env(ECO_DECISION) w]
   puts $decision [expr {$setup_miss || $hold_miss || $slew_miss || $gray_miss ? "repair" : "clean"}]
   close $decision
+  # The kinds of miss tell flow/eco.sh whether a resize can stand in for a repair round.
+  set misses [open [file rootname $::env(ECO_DECISION)].misses w]
+  set capacitance_miss [expr {[sta::max_capacitance_violation_count] > 0}]
+  puts $misses [join [lmap {kind miss} [list setup $setup_miss hold $hold_miss slew $slew_miss \
+    capacitance $capacitance_miss gray $gray_miss] {if {!$miss} continue; set kind}]]
+  close $misses
   report_checks -path_delay min -group_path_count 20 -format end > [file rootname $spef]_${mode}_hold_ends.txt
   report_check_types -max_slew -violators > [file rootname $spef]_${mode}_slew.txt
   exit

@@ -29,7 +29,7 @@ FLOW_GRT_INPUTS       = $(FLOW_STAMPS)/cts.hash flow/fence_adopt.tcl
 FLOW_ROUTE_INPUTS     = $(FLOW_STAMPS)/grt.hash
 FLOW_ECO_INPUTS       = $(FLOW_STAMPS)/route.hash flow/eco.sh flow/eco.tcl flow/fence_adopt.tcl scripts/gray_buses.tcl \
 	constraints/func.sdc constraints/shift.sdc
-FLOW_ECO_ROUND_INPUTS = $(FLOW_STAMPS)/eco.hash flow/eco_round.sh flow/eco.tcl flow/fence_adopt.tcl scripts/gray_buses.tcl \
+FLOW_ECO_ROUND_INPUTS = $(FLOW_STAMPS)/eco.hash flow/eco_round.sh flow/eco.sh flow/eco.tcl flow/fence_adopt.tcl scripts/gray_buses.tcl \
 	constraints/func.sdc constraints/shift.sdc
 FLOW_FINISH_INPUTS    = $(FLOW_STAMPS)/eco_round.hash flow/final_rc.tcl
 
