@@ -3,11 +3,12 @@
 # so the SRAM is clocked with the registers around it.
 set block [ord::get_db_block]
 
+# Register nets of the tree, each with its depth in buffers from the root.
 proc tree_leaves {net} {
   set leaves {}
-  set pending [list $net]
+  set pending [list [list $net 0]]
   while {[llength $pending] > 0} {
-    set net [lindex $pending 0]
+    lassign [lindex $pending 0] net depth
     set pending [lrange $pending 1 end]
     set drives_register 0
     foreach iterm [$net getITerms] {
@@ -18,7 +19,7 @@ proc tree_leaves {net} {
       if {[string match clkbuf* [[$iterm getInst] getName]] || [string match clkload* [[$iterm getInst] getName]]} {
         foreach output [[$iterm getInst] getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend pending [$output getNet]
+            lappend pending [list [$output getNet] [expr {$depth + 1}]]
           }
         }
       } elseif {[$master isSequential]} {
@@ -26,7 +27,7 @@ proc tree_leaves {net} {
       }
     }
     if {$drives_register} {
-      lappend leaves $net
+      lappend leaves [list $net $depth]
     }
   }
   return $leaves
@@ -39,6 +40,11 @@ foreach entry $::sram_clock_pins {
   if {[llength $leaves] == 0} {
     utl::error FLW 931 "No register leaf under $root_name for [[$iterm getInst] getName]."
   }
+
+  # Only the deepest register nets count. A few registers also hang on nets near the root, and an SRAM pin there
+  # was clocked 179 ps before the latest register of the core tree (compact 1).
+  set deepest [tcl::mathfunc::max {*}[lmap leaf $leaves {lindex $leaf 1}]]
+  set leaves [lmap leaf $leaves {expr {[lindex $leaf 1] == $deepest ? [lindex $leaf 0] : [continue]}}]
   lassign [$iterm getAvgXY] found pin_x pin_y
   set best {}
   set best_distance {}
