@@ -443,8 +443,8 @@ floorplan, flow and run records at hand. No requirement was relaxed, and release
        pass-through bus, in R0 with their pins facing west to the health logic.
        The macros block M1 to M4 only, so the bus passes over them. The lane
        tiles become 31.9 um wide and the centre band 33.7 um high.
-     - Compact floorplan run 1: all 12 macros legal and fixed, and ``make
-       check-floorplan OUTLINE=compact`` passes all 129 items.
+     - The compact floorplan-only run: all 12 macros legal and fixed, and
+       ``make check-floorplan OUTLINE=compact`` passes all 129 items.
    * - D2
      - The requirements fix a starting utilization of 50% and sign-off in the
        frozen outline, and the derivative starts at 65%.
@@ -454,14 +454,16 @@ floorplan, flow and run records at hand. No requirement was relaxed, and release
        specification, stated as a departure in the specification and in its
        limits file (die from 22,550 to 22,850 um2). Every other target stays.
      - ``signoff lock``, and each configuration signed off against its own
-       outline goal: release 1.0 in route 7, the derivative still open.
+       outline goal: release 1.0 in route 7; compact 1 passed every check but
+       the record (die 22,703 um2), which needs its recording run.
    * - D3
      - CI took about 24 minutes, of which placement was 13 to 14. Placing a
        second outline on every landing would take it to about 45.
      - medium
      - CI places the derivative on every landing. It places the frozen outline
        too while CI stays near 25 minutes.
-     - CI wall time on the first landing with the derivative.
+     - CI wall time with both outlines placed side by side: 1,314 s on
+       8552656, with a compact build running beside it.
    * - D4
      - 520 pass-through pins at two M7 tracks each need 66.6 um of M7 alone.
        The column holds them only with 260 pins on M5 and 260 on M7, and its
@@ -471,8 +473,8 @@ floorplan, flow and run records at hand. No requirement was relaxed, and release
      - The pins stay alternating on M5 and M7, as in release 1.0. What is left
        of M5 and M7 over the column is the routing budget of the logic and RAM
        pins placed under the bus.
-     - Compact placement 1: global route of the placed database with no
-       overflow on any layer (M5 17.7% and M7 10.3% used).
+     - Compact 1: global routing after the clock tree with no overflow on any
+       layer, M5 19.8% and M7 11.8% used over the block.
    * - D5
      - The floorplan check accepted only 47 to 53% utilization, release 1.0's
        die and core and rings in MY, so it would fail the derivative on every

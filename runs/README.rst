@@ -210,11 +210,11 @@ run reaches the clock tree, global routing and detailed routing.
      - compact-1.rst
    * - compact 1
      - bd33107, one clean build
-     - global routing, then running
-     - +83.2 (flow, func SS after the tree)
+     - sign-off failed on the record alone (no compact row yet); clock tree skew and port buffers missed
+     - +47.8 (sign-off, shift SS); func SS +79.9
      - 0
-     - +9.6 (flow, after global route repair)
-     - 0 (32.7% of the resources)
-     - not yet
-     - 65.2% at floorplan
+     - +6.6 FF (sign-off)
+     - 0 (global routing 32.7% of the resources)
+     - 0 (sign-off drc; 32,404 markers in rules that stock blocks break too)
+     - 11,004 um2 of cells in a 22,703 um2 die
      - compact-1.rst

@@ -141,9 +141,28 @@ utilization instead of the requirements' 50%: die 210.816 x 107.693 um
 (22,704 um2, 22.5% smaller), both ring RAMs in the east column under the
 pass-through bus, fences at 70% and the M5 and M6 straps at 4.32 um. It builds
 into `build/compact` and signs off with signoff/spree_lhm_compact.toml. It is
-not signed off yet. Its floorplan check passes (129 items, 65.2% at floorplan),
-its placement legalized at 434,000 um of HPWL, and its first clean `make
-signoff` had not finished when this was written (runs/compact-1.rst).
+not signed off yet.
+
+Its first clean build, compact 1 (`make signoff OUTLINE=compact` at bd33107,
+runs/compact-1.rst, 13,274 s), routed without a violation and needed no ECO
+repair. Its hand-off passed, with the func models within 0.5 ps of the routed
+block. Its sign-off passed 28 checks and failed only the record check, since
+runs/signoff.csv has no row for the compact outline until a run with
+`--record`. Two of our own checks miss:
+
+| Target | Goal | Compact 1 | Cause and next step |
+|---|---|---|---|
+| Setup, hold (sign-off) | met at SS, hold at FF | +47.8 ps (shift SS), +79.9 ps func SS; hold +6.6 ps FF | met |
+| Static IR drop | 3% or less | 2.45%, worst at the lane RAM band | met, with the M5 and M6 straps at 4.32 um |
+| Die area | 22,550 to 22,850 um2 | 22,703 um2 | met |
+| Core clock tree skew, registers and SRAM pins | 80 ps or less | 178.5 ps at SS | lane 4's read clocks hung on a net near the root; post_cts.tcl now takes only the deepest register nets |
+| Port buffers within 6 um | all | 1,350 of 2,393 beyond, worst 15.4 um | the 70% fences give port buffers no priority; open in signoff/pending |
+
+The changes after bd33107 (the resizing on routed wires in the ECO, the shared
+Gray bus discovery, the hand-off's shift models and port buffer check, and the
+SRAM clock pins on the deepest nets) go into the derivative's next clean build.
+Release 1.0's outline must also sign off again with the shared scripts before
+release 1.1 is tagged.
 
 ## Using it
 
