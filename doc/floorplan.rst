@@ -301,3 +301,68 @@ supply on M4 bars across their full width, and the M5 straps of the SRAM grid
 connect them to M6. The M6 to M7 vias use a cut pitch of 0.34 x 0.08 um and the
 M8 to M9 vias 0.114 um, because the default arrays break the deck's via
 spacing. Signal routing uses M2 to M7.
+
+Compact outline
+---------------
+
+The compact derivative (``make OUTLINE=compact``) places the same netlist at 65%
+starting utilization instead of 50%. Its core is release 1.0's 27,773 um2 times
+50/65, at 2:1 on the same margins, and everything else is derived by the same
+scripts from ``flow/outline_compact.mk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Frozen outline
+     - Compact outline
+   * - Die
+     - 240.006 x 122.003 um (29,281 um2)
+     - 210.816 x 107.693 um (22,704 um2)
+   * - Core
+     - 235.926 x 117.720 um
+     - 206.712 x 103.410 um
+   * - Utilization at floorplan
+     - 50.2%
+     - 65.2%
+   * - Fence fill, placement density
+     - 60%, 0.62
+     - 70%, 0.72
+   * - East column
+     - 35.4 um
+     - 41.4 um
+   * - Lane tile fence
+     - 37.2 x 34.3 um
+     - 30.8 x 35.4 um
+   * - Pass-through fences
+     - 34.9 x 10.3 um
+     - 40.9 x 7.6 um
+   * - Centre band
+     - about 47 um
+     - 33.7 um
+   * - M5 and M6 strap pitch
+     - 5.4 um
+     - 4.32 um
+
+A ring RAM is 42 um high, and with its halos it needs 46 um, so it no longer
+fits in the centre band. Two rings side by side at the band's west end would
+have to reach down into the lane band, which leaves about 24 um tiles, less
+than a RAM pair with its halos. Both rings therefore stand side by side in the
+east column, centred on the core's height, between the two pass-through
+fences. The east ring is flush with the core's east edge and the two are three
+halos apart, so the column widens to two rings and four halos (41.4 um). They
+are in R0, with their pins facing west to the health logic in the centre band,
+and the pass-through bus crosses them on M5 and M7, since the macros block M1
+to M4 only. What M5 and M7 have left over the column is the routing budget of
+the logic and RAM pins below the bus. In compact 1 global routing used 19.8% of
+M5 and 11.8% of M7 with no overflow.
+
+The pins keep their edges and order. Over the 29 um shorter edges the north
+pins stand at least 0.25 um apart at the narrowest ``fec_`` span, and the
+lane pins 0.19 um, still two tracks apart on M5 and M7.
+
+The same power in 77% of the area raises the current density by about 29%, so
+release 1.0's 2.38% static drop would scale to about 3.1%. The M5 and M6 straps
+close up from 5.4 to 4.32 um, which shortens the rail runs between straps by a
+fifth. Compact 1 read 2.45%, with the worst of it at the lane RAM pairs.
+
