@@ -462,8 +462,9 @@ floorplan, flow and run records at hand. No requirement was relaxed, and release
      - medium
      - CI places the derivative on every landing. It places the frozen outline
        too while CI stays near 25 minutes.
-     - CI wall time with both outlines placed side by side: 1,314 s on
-       8552656, with a compact build running beside it.
+     - CI wall time with both outlines placed side by side: 980 s on
+       7364b30 from a clean clone (1,314 s on 8552656 with a compact build
+       running beside it).
    * - D4
      - 520 pass-through pins at two M7 tracks each need 66.6 um of M7 alone.
        The column holds them only with 260 pins on M5 and 260 on M7, and its
