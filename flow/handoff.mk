@@ -176,7 +176,7 @@ endef
 # a shift session, which stops right after reading it. A shift session with the scan flops' D pins left timed must
 # fail on the inputs that its sample holds untimed, and the manifest must refuse a hand-off without the slow shift
 # model. A copy of the database with the buffer of fec_data[100] moved 40 um from its pin must add exactly that
-# buffer to the port buffer check's problems.
+# buffer to the problems that handoff-check reported on the database itself.
 handoff-check-damaged:
 	@mkdir -p $(HANDOFF_DAMAGED)
 	$(call handoff_damaged_model,func,model,pass_in[259],pass_in\[259\] setup: model)
@@ -234,15 +234,14 @@ handoff-check-damaged:
 	@env PORT_BUFFER_ODB=$(HANDOFF_ODB) PORT_BUFFER_PORT='fec_data[100]' PORT_BUFFER_DAMAGED=$(HANDOFF_DAMAGED)/port_buffer.odb \
 	  $(HANDOFF_OPENROAD) flow/handoff/damage_port_buffer.tcl > $(HANDOFF_DAMAGED)/port_buffer_damage.txt 2>&1 \
 	  || { echo "damaged port buffer: no copy written"; tail -5 $(HANDOFF_DAMAGED)/port_buffer_damage.txt; exit 1; }
-	@env PORT_BUFFER_ODB=$(HANDOFF_ODB) PORT_BUFFER_LIMIT=$(HANDOFF_PORT_BUFFER_LIMIT) \
-	  $(HANDOFF_OPENROAD) flow/handoff/check_port_buffers.tcl > $(HANDOFF_DAMAGED)/port_buffer_reference.txt 2>&1; \
-	grep -qE '^(PASS|FAIL)' $(HANDOFF_DAMAGED)/port_buffer_reference.txt \
-	  || { echo "damaged port buffer: no verdict on the undamaged database"; tail -5 $(HANDOFF_DAMAGED)/port_buffer_reference.txt; exit 1; }; \
+	@reference=$(HANDOFF_DIR)/reports/port_buffer_check.txt; \
+	grep -qE '^(PASS|FAIL)' $$reference 2>/dev/null \
+	  || { echo "damaged port buffer: no verdict in $$reference, run make handoff-check first"; exit 1; }; \
 	if env PORT_BUFFER_ODB=$(HANDOFF_DAMAGED)/port_buffer.odb PORT_BUFFER_LIMIT=$(HANDOFF_PORT_BUFFER_LIMIT) \
 	  $(HANDOFF_OPENROAD) flow/handoff/check_port_buffers.tcl > $(HANDOFF_DAMAGED)/port_buffer_check.txt 2>&1; then \
 	  echo "damaged port buffer: the check passed it"; exit 1; \
 	fi; \
-	grep -E '^problem:' $(HANDOFF_DAMAGED)/port_buffer_reference.txt | sort > $(HANDOFF_DAMAGED)/port_buffer_before.txt; \
+	grep -E '^problem:' $$reference | sort > $(HANDOFF_DAMAGED)/port_buffer_before.txt; \
 	grep -E '^problem:' $(HANDOFF_DAMAGED)/port_buffer_check.txt | sort > $(HANDOFF_DAMAGED)/port_buffer_after.txt; \
 	comm -3 $(HANDOFF_DAMAGED)/port_buffer_before.txt $(HANDOFF_DAMAGED)/port_buffer_after.txt > $(HANDOFF_DAMAGED)/port_buffer_new.txt; \
 	if [ $$(wc -l < $(HANDOFF_DAMAGED)/port_buffer_new.txt) -ne 1 ] || \
