@@ -198,6 +198,16 @@ run reaches the clock tree, global routing and detailed routing.
      - 0 (sign-off drc; 31,692 markers in rules that stock blocks break too)
      - 11,062 um2 of cells, 80,932 placed
      - route-7.rst
+   * - release 1.0.1 views
+     - route 7's database, views at 1ca1355
+     - make handoff status 0; port buffer check fails (open)
+     - hand-off models: func and shift within 1.8 ps
+     -
+     -
+     -
+     -
+     - route 7's layout
+     - route-7.rst
    * - compact placement 0
      - 6aef066 with the fence adoption change of 2a02a0c (working tree)
      - detailed placement; global route of the placed block as a trial

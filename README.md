@@ -36,8 +36,9 @@ constraints and flow are those of 4b9938c) ends **SIGNOFF PASS**, 29 passed,
 its record check 17 of 17 within 2% of runs/signoff.csv. The release commit
 is tagged v1.0.
 
-Release 1.0.1 is a patch of release 1.0's hand-off, built from route 7's routed
-database with the layout, RTL and constraints unchanged. It adds the timing
+Release 1.0.1 (tag v1.0.1) is a patch of release 1.0's hand-off, built by `make
+handoff` at 1ca1355 from route 7's routed database with the layout, RTL and
+constraints unchanged (runs/route-7.rst, section Release 1.0.1 views). It adds the timing
 models of scan shift, the port buffer check and the proof of shift mode's
 false path to the scan flops' D pins (section Hand-off views). The port buffer
 check fails on route 7 (198 of 2,393 port cells beyond 6 um of their pins,
@@ -76,6 +77,9 @@ Still open, in signoff/pending as the project's own rows:
   finding 18). The mutant is not in the sign-off's draw.
 - Release 1.0's port buffers: 198 of its 2,393 port cells stand beyond 6 um of
   their pins, the worst 31.7 um (`make handoff`, port buffer check).
+- The compact outline's port buffers (1,350 beyond 6 um, worst 15.4 um) and
+  its core clock tree skew (178.5 ps at SS), both from compact 1 (section
+  Compact outline derivative).
 
 | Target | Goal | Measured (route 7 unless named) | Source |
 |---|---|---|---|
