@@ -22,8 +22,8 @@ FLOW_SYNTH_INPUTS     = $(FLOW_STAMPS)/settings.txt $(sort $(wildcard rtl/*.v)) 
 FLOW_OUTLINE          = flow/outline_$(OUTLINE).mk
 FLOW_FLOORPLAN_INPUTS = $(FLOW_STAMPS)/synth.hash $(FLOW_OUTLINE) flow/plan.tcl flow/pins.tcl flow/macros.tcl \
 	flow/regions.tcl flow/pdn.tcl
-FLOW_PLACE_INPUTS     = $(FLOW_STAMPS)/floorplan.hash flow/port_buffers.tcl flow/place_repair.tcl flow/fence_adopt.tcl
-FLOW_CTS_INPUTS       = $(FLOW_STAMPS)/place.hash flow/pre_cts.tcl flow/scan_stitch.tcl flow/fence_adopt.tcl flow/post_cts.tcl \
+FLOW_PLACE_INPUTS     = $(FLOW_STAMPS)/floorplan.hash flow/port_buffers.tcl flow/hold_port_buffers.tcl flow/place_repair.tcl flow/fence_adopt.tcl
+FLOW_CTS_INPUTS       = $(FLOW_STAMPS)/place.hash flow/pre_cts.tcl flow/scan_stitch.tcl flow/hold_port_buffers.tcl flow/fence_adopt.tcl flow/post_cts.tcl \
 	flow/shift_hold.tcl constraints/shift.sdc
 FLOW_GRT_INPUTS       = $(FLOW_STAMPS)/cts.hash flow/fence_adopt.tcl
 FLOW_ROUTE_INPUTS     = $(FLOW_STAMPS)/grt.hash

@@ -145,10 +145,10 @@ foreach clock {rx_clk_0 rx_clk_1 rx_clk_2 rx_clk_3 rx_clk_4 apb_clk} {
 # buffer beside the last flop, in the last flop's fence, so the functional net keeps its single load; that buffer
 # feeds a second one at the scan_out pin.
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
-set core [$block getCoreArea]
 set chain_list [open $::env(RESULTS_DIR)/scan_chains.txt w]
 set index 0
 set stitched 0
+set port_buffers {}
 foreach chain $chains {
   lassign $chain clock insts
   set order [settle_end [chain_order $insts $column_width]]
@@ -161,8 +161,8 @@ foreach chain $chains {
   set previous [odb::dbNet_create $block scan_in_net_$index]
   [$in_buffer findITerm Y] connect $previous
   set pin_box [$in_term getBBox]
-  $in_buffer setLocation [expr {max([$pin_box xMin], [$core xMin])}] [expr {min(max([$pin_box yMin], [$core yMin]), [$core yMax] - 270)}]
-  $in_buffer setPlacementStatus PLACED
+  lappend port_buffers [list $in_buffer [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] \
+    [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}] [$in_term getNet]]
 
   foreach inst $order {
     set scan_input [$inst findITerm SI]
@@ -204,14 +204,19 @@ foreach chain $chains {
   [$port_buffer findITerm A] connect $chain_end
   [$port_buffer findITerm Y] connect $out_net
   set pin_box [$out_term getBBox]
-  $port_buffer setLocation [expr {max([$pin_box xMin], [$core xMin])}] [expr {min(max([$pin_box yMin], [$core yMin]), [$core yMax] - 270)}]
-  $port_buffer setPlacementStatus PLACED
+  lappend port_buffers [list $port_buffer [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] \
+    [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}] $out_net]
 
   puts $chain_list "chain $index $clock [llength $order] [[lindex $order 0] getName] [$last getName]"
   utl::info FLW 942 "Scan chain $index on $clock: [llength $order] flops."
   incr index
 }
 close $chain_list
+
+# The scan ports' buffers are held at their pins like every other port buffer (hold_port_buffers.tcl); in compact 1
+# the legalizer and hold repair left scan_in's first cell up to 11.9 um from the pin.
+source $::env(FLOW_SCRIPTS)/hold_port_buffers.tcl
+hold_port_buffers $port_buffers
 
 # PLACEHOLDER TIES
 set removed 0
