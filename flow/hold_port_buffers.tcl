@@ -4,6 +4,14 @@
 # database units. port_buffers.tcl calls it for the buffers of the placement's port buffering, scan_stitch.tcl
 # for the scan ports' buffers.
 #
+# The pin's net is left alone from then on, so hold repair puts no delay cell between pin and buffer. With
+# keep_size, the buffer itself is left alone too during the placement's repair, so that no resizing widens a held
+# buffer into its held neighbours. release_port_buffer_sizes ends that after the placement's repair, because hold
+# repair must be free to put its delay cells in front of an output's buffer: with the buffer untouchable as well,
+# an output whose buffer is the only load of its driver has no net left to delay, and repair_timing -hold stops
+# with RSZ-3009 (compact 2's first tree stage). From the tree on a resized port buffer could overlap a neighbour
+# and fail the legality check; compact 1 and route 7 resized no port buffer after placement.
+#
 # The legalizer is not left to do it: over the east column the pass-through pins stand 0.064 um apart along the
 # edge, 156 buffers to 10 um, which need five rows of their own, and at 70% fence fill the legalizer gave them no
 # priority; compact 1's placement had 823 of them beyond 6 um.
@@ -28,7 +36,7 @@ proc port_buffer_distance {px py x0 y0 x1 y1} {
   return [expr {max(0, $x0 - $px, $px - $x1) + max(0, $y0 - $py, $py - $y1)}]
 }
 
-proc hold_port_buffers {entries} {
+proc hold_port_buffers {entries {keep_size 0}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
 
@@ -169,11 +177,23 @@ proc hold_port_buffers {entries} {
       incr fenced
     }
 
-    # Hold repair would put its delay cells between pin and buffer, and resizing would widen a held buffer into
-    # its neighbours: the pin's net and the buffer are left alone.
     $net setDoNotTouch 1
-    $inst setDoNotTouch 1
+    if {$keep_size} {
+      $inst setDoNotTouch 1
+    }
   }
   utl::info FLW 951 "Port buffers: $held held at their pins, worst [format %.3f [expr {double($worst) / $dbu}]] um\
     from the pin, $fenced joined the fence they lie in."
+}
+
+# Ends keep_size: held (FIRM) core cells that are don't-touch are the port buffers.
+proc release_port_buffer_sizes {} {
+  set released 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "FIRM" && [$inst isDoNotTouch] && [[$inst getMaster] getType] eq "CORE"} {
+      $inst setDoNotTouch 0
+      incr released
+    }
+  }
+  utl::info FLW 954 "Port buffers: $released released for resizing and for hold repair in front of them."
 }

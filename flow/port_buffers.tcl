@@ -34,4 +34,4 @@ foreach term [[ord::get_db_block] getBTerms] {
 if {[llength $buffers] == 0} {
   utl::error FLW 952 "No port buffer found to place at its pin."
 }
-hold_port_buffers $buffers
+hold_port_buffers $buffers 1
