@@ -228,3 +228,13 @@ run reaches the clock tree, global routing and detailed routing.
      - 0 (sign-off drc; 32,404 markers in rules that stock blocks break too)
      - 11,004 um2 of cells in a 22,703 um2 die
      - compact-1.rst
+   * - compact 2
+     - 2a46bcb, one clean build
+     - stopped in the tree stage's shift hold repair (RSZ-3009 at a held output buffer); 0 port buffers beyond 6 um at placement (worst 3.05 um)
+     - not judged
+     - not judged
+     - shift -85.9 before the repair
+     - not run
+     - not run
+     - not judged
+     - compact-2.rst
