@@ -5,7 +5,7 @@ Compact 2 is ``make signoff OUTLINE=compact FLOW_THREADS=14 SIGNOFF_THREADS=12
 SIGNOFF_ARGS=--record`` in a clean clone of 2a46bcb with ``build/`` empty, the
 first build with the port buffers packed onto the legal sites nearest their pins
 and held there (``flow/hold_port_buffers.tcl``). It stopped in the tree stage's
-shift hold repair, 45 minutes in, and nothing after the tree was built.
+shift hold repair, 23 minutes in, and nothing after the tree was built.
 
 Placement
 ---------
