@@ -14,3 +14,18 @@ spree_lhm,setup_slack_ns,0.05164
 spree_lhm,synth_cells,73047
 spree_lhm,timed_endpoints,43789
 spree_lhm,wire_length_um,530767
+spree_lhm_compact,bench_cycles,8192
+spree_lhm_compact,bench_words_per_kcycle,781.25
+spree_lhm_compact,cell_area_um2,10997.9
+spree_lhm_compact,core_area_um2,21376.1
+spree_lhm_compact,die_area_um2,22703.4
+spree_lhm_compact,excepted_endpoints,13951
+spree_lhm_compact,exceptions,18
+spree_lhm_compact,hold_slack_ns,0.005137
+spree_lhm_compact,max_delays_ns,0.5
+spree_lhm_compact,period_ns,0.941
+spree_lhm_compact,power_mw,113.591
+spree_lhm_compact,setup_slack_ns,0.040572
+spree_lhm_compact,synth_cells,73047
+spree_lhm_compact,timed_endpoints,43789
+spree_lhm_compact,wire_length_um,536147
