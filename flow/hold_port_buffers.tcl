@@ -4,13 +4,13 @@
 # database units. port_buffers.tcl calls it for the buffers of the placement's port buffering, scan_stitch.tcl
 # for the scan ports' buffers.
 #
-# The pin's net is left alone from then on, so hold repair puts no delay cell between pin and buffer. With
-# keep_size, the buffer itself is left alone too during the placement's repair, so that no resizing widens a held
-# buffer into its held neighbours. release_port_buffer_sizes ends that after the placement's repair, because hold
-# repair must be free to put its delay cells in front of an output's buffer: with the buffer untouchable as well,
-# an output whose buffer is the only load of its driver has no net left to delay, and repair_timing -hold stops
-# with RSZ-3009 (compact 2's first tree stage). From the tree on a resized port buffer could overlap a neighbour
-# and fail the legality check; compact 1 and route 7 resized no port buffer after placement.
+# The pin's net is left alone from then on, so hold repair puts no delay cell between pin and buffer. The buffer
+# itself is not: repair must be free to resize it and to put buffers and delay cells in front of an output's
+# buffer (with the buffer don't-touch as well, repair stopped with RSZ-3009 in compact 2's tree stage and with
+# RSZ-3006 in release 1.0's placement). A resized buffer may no longer fit its slot, so the placement packs all
+# port buffers again after its repair (place_repair.tcl); hold_port_buffers releases the given buffers first.
+# From the tree on a resized port buffer could overlap a neighbour and fail the legality check; compact 1, compact
+# 3 and route 7 resized no port buffer after placement.
 #
 # The legalizer is not left to do it: over the east column the pass-through pins stand 0.064 um apart along the
 # edge, 156 buffers to 10 um, which need five rows of their own, and at 70% fence fill the legalizer gave them no
@@ -36,8 +36,13 @@ proc port_buffer_distance {px py x0 y0 x1 y1} {
   return [expr {max(0, $x0 - $px, $px - $x1) + max(0, $y0 - $py, $py - $y1)}]
 }
 
-proc hold_port_buffers {entries {keep_size 0}} {
+proc hold_port_buffers {entries} {
   set block [ord::get_db_block]
+  set packed [dict create]
+  foreach entry $entries {
+    [lindex $entry 0] setPlacementStatus PLACED
+    dict set packed [lindex $entry 0] 1
+  }
   set dbu [$block getDbUnitsPerMicron]
 
   # THE SITES
@@ -82,7 +87,11 @@ proc hold_port_buffers {entries {keep_size 0}} {
       continue
     }
     set used 0.0
+    # The buffers being packed count where they land, not where they were.
     foreach member [$group getInsts] {
+      if {[dict exists $packed $member]} {
+        continue
+      }
       set m [$member getMaster]
       set used [expr {$used + double([$m getWidth]) * [$m getHeight]}]
     }
@@ -178,22 +187,41 @@ proc hold_port_buffers {entries {keep_size 0}} {
     }
 
     $net setDoNotTouch 1
-    if {$keep_size} {
-      $inst setDoNotTouch 1
-    }
   }
   utl::info FLW 951 "Port buffers: $held held at their pins, worst [format %.3f [expr {double($worst) / $dbu}]] um\
     from the pin, $fenced joined the fence they lie in."
 }
 
-# Ends keep_size: held (FIRM) core cells that are don't-touch are the port buffers.
-proc release_port_buffer_sizes {} {
-  set released 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[$inst getPlacementStatus] eq "FIRM" && [$inst isDoNotTouch] && [[$inst getMaster] getType] eq "CORE"} {
-      $inst setDoNotTouch 0
-      incr released
+# The buffers that the port buffering added: a buffer whose input (for an input port) or output (for an output
+# port) net joins only it and one port, as entries for hold_port_buffers.
+proc port_buffer_entries {} {
+  set entries {}
+  foreach term [[ord::get_db_block] getBTerms] {
+    set net [$term getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] != 1} {
+      continue
     }
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 1} {
+      continue
+    }
+    set iterm [lindex $iterms 0]
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {![string match BUF* [$master getName]] || [$inst getPlacementStatus] ni {PLACED UNPLACED FIRM}} {
+      continue
+    }
+    if {[$term getIoType] eq "INPUT" && [$iterm getMTerm] ne [$master findMTerm A]} {
+      continue
+    }
+    if {[$term getIoType] eq "OUTPUT" && [$iterm getMTerm] ne [$master findMTerm Y]} {
+      continue
+    }
+    set pin [$term getBBox]
+    lappend entries [list $inst [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {([$pin yMin] + [$pin yMax]) / 2}] $net]
   }
-  utl::info FLW 954 "Port buffers: $released released for resizing and for hold repair in front of them."
+  if {[llength $entries] == 0} {
+    utl::error FLW 952 "No port buffer found to place at its pin."
+  }
+  return $entries
 }

@@ -3,9 +3,11 @@
 # legalization, so the detailed placement sees the final cell sizes.
 repair_timing -setup -skip_last_gasp -repair_tns 10 -verbose
 
-# The port buffers were held at their sizes for the repairs above (hold_port_buffers.tcl).
+# PORT BUFFERS
+# The repairs above may have resized a held port buffer, which then no longer fits its slot: all of them are
+# packed again at their final sizes (hold_port_buffers.tcl).
 source $::env(FLOW_SCRIPTS)/hold_port_buffers.tcl
-release_port_buffer_sizes
+hold_port_buffers [port_buffer_entries]
 
 # SUPPLY
 # Buffers added since the power grid was built join the supply nets here.
