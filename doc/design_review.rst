@@ -454,8 +454,8 @@ floorplan, flow and run records at hand. No requirement was relaxed, and release
        specification, stated as a departure in the specification and in its
        limits file (die from 22,550 to 22,850 um2). Every other target stays.
      - ``signoff lock``, and each configuration signed off against its own
-       outline goal: release 1.0 in route 7; compact 1 passed every check but
-       the record (die 22,703 um2), which needs its recording run.
+       outline goal: release 1.0 in route 7; the derivative in compact 3,
+       SIGNOFF PASS with its record (die 22,703 um2).
    * - D3
      - CI took about 24 minutes, of which placement was 13 to 14. Placing a
        second outline on every landing would take it to about 45.
@@ -474,8 +474,9 @@ floorplan, flow and run records at hand. No requirement was relaxed, and release
      - The pins stay alternating on M5 and M7, as in release 1.0. What is left
        of M5 and M7 over the column is the routing budget of the logic and RAM
        pins placed under the bus.
-     - Compact 1: global routing after the clock tree with no overflow on any
-       layer, M5 19.8% and M7 11.8% used over the block.
+     - Compact 1 and compact 3: global routing after the clock tree with no
+       overflow on any layer, M5 19.8% and 18.9%, M7 11.8% and 11.3% used
+       over the block.
    * - D5
      - The floorplan check accepted only 47 to 53% utilization, release 1.0's
        die and core and rings in MY, so it would fail the derivative on every

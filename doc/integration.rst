@@ -603,22 +603,27 @@ latest clock-to-output of ``apb_prdata[0]``, where the model is early by the
 figure shown. In shift, ``scan_in[13]`` needs the most hold, 245.8 ps after the
 ``scan_clk`` edge at the pin at SS, and ``scan_in[3]`` the most setup, 171.1 ps.
 
-The flow places every port buffer at the core site nearest its pin before the
-placement's repair, and the end of each scan chain feeds a second buffer at
-its ``scan_out`` pin. An output's clock-to-output arc therefore includes the
-wire from the logic to the pin, and only the short stub from the buffer to the
-pin is left to the model as load. The port buffer check of the hand-off holds
-the cell on every port's net within 6 um of its pin. Route 7 misses it with 198
-of its 2,393 port cells, the worst 31.7 um away (``apb_prdata[18]``). The
-legalizer moved the 119 west-edge buffers out of the exclusive west column, and
-hold repair put delay cells on 1,249 input port nets between pin and buffer.
-1,071 of the 1,106 outputs are driven from within 9 um. The APB read outputs,
-five of which are in the model check's sample, agree within 1.8 ps. The flow
-now keeps the buffers at their pins, in the compact outline's layout, and the
-miss stays open for release 1.0 (``handoff-port-buffers-frozen`` in
-signoff/pending). In route 6 some port buffers stood 100 um and more from their
-pins, and the FF model was 10.3 ps early on ``scan_out[0]``. In route 7 that
-arc agrees within 0.4 ps at every corner, and so does ``fec_data[79]``.
+The flow packs every port buffer onto the free legal sites nearest its pin
+before the placement's repair and holds it there (FIRM) to the final database,
+and the end of each scan chain feeds a second buffer at its ``scan_out`` pin,
+held the same way. The pin's net is don't-touch, so hold repair puts its delay
+cells behind an input's buffer and in front of an output's. An output's
+clock-to-output arc therefore includes the wire from the logic to the pin, and
+only the short stub from the buffer to the pin is left to the model as load.
+The port buffer check of the hand-off holds the cell on every port's net within
+6 um of its pin. In the compact outline's compact 3 all 2,393 stand within
+3.05 um (``pass_out[516]`` the farthest); compact 1, built before the buffers
+were held, had 1,350 beyond 6 um. Route 7, built before either fix, misses it
+with 198 of its 2,393 port cells, the worst 31.7 um away (``apb_prdata[18]``).
+There the legalizer moved the 119 west-edge buffers out of the exclusive west
+column, and hold repair put delay cells on 1,249 input port nets between pin
+and buffer. 1,071 of its 1,106 outputs are driven from within 9 um, and the APB
+read outputs, five of which are in the model check's sample, agree within
+1.8 ps. The miss stays open for release 1.0 (``handoff-port-buffers-frozen`` in
+signoff/pending) until its outline is rebuilt. In route 6 some port buffers
+stood 100 um and more from their pins, and the FF model was 10.3 ps early on
+``scan_out[0]``. In route 7 that arc agrees within 0.4 ps at every corner, and
+so does ``fec_data[79]``.
 
 ``make handoff-check-damaged`` gives each check a damaged input, and on route
 7's views each fails on exactly its damage: a copy of the SS func model with one

@@ -238,3 +238,13 @@ run reaches the clock tree, global routing and detailed routing.
      - not run
      - not judged
      - compact-2.rst
+   * - compact 3, the derivative's recording run
+     - 577c102, one clean build; record ea6007b
+     - SIGNOFF PASS (28 passed); release run 29 passed; every own check and hand-off view passes
+     - +40.6 (sign-off, shift SS); func SS +74.8
+     - 0
+     - +23.0 SS, +5.1 FF (sign-off)
+     - 0 (global routing 32.3% of the resources)
+     - 0 (sign-off drc; 32,602 markers in rules that stock blocks break too)
+     - 10,998 um2 of cells, 80,350 placed, in a 22,703 um2 die
+     - compact-3.rst

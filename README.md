@@ -46,9 +46,10 @@ worst 31.7 um), which stays open in signoff/pending. The cause is traced in
 runs/route-7.rst, and the flow fix goes into the compact outline's layout.
 
 Main has moved on since release 1.0 for the compact outline derivative
-(release 1.1, `make OUTLINE=compact`, below). Its flow changes touch scripts
-that release 1.0's outline runs too: one func SDC for the flow and sign-off,
-the outline settings, the port buffers and the fence adoption. Release 1.0's
+(release 1.1, `make OUTLINE=compact`, below), which signs off in compact 3. Its
+flow changes touch scripts that release 1.0's outline runs too: one func SDC
+for the flow and sign-off, the outline settings, the port buffers held at their
+pins, the fence adoption, the ECO and the tree's SRAM clock pins. Release 1.0's
 layout was built by v1.0, and `make signoff` on main rebuilds it with those
 changes; that rebuild has not been run yet, so release 1.0's figures are those
 of route 7.
@@ -77,9 +78,8 @@ Still open, in signoff/pending as the project's own rows:
   finding 18). The mutant is not in the sign-off's draw.
 - Release 1.0's port buffers: 198 of its 2,393 port cells stand beyond 6 um of
   their pins, the worst 31.7 um (`make handoff`, port buffer check).
-- The compact outline's port buffers (1,350 beyond 6 um, worst 15.4 um) and
-  its core clock tree skew (178.5 ps at SS), both from compact 1 (section
-  Compact outline derivative).
+- Release 1.0's outline has not signed off again with the scripts it shares
+  with the derivative, so release 1.1 is not tagged.
 
 | Target | Goal | Measured (route 7 unless named) | Source |
 |---|---|---|---|
@@ -144,29 +144,53 @@ chains, and every SE pin is driven from `scan_en` through buffers only.
 utilization instead of the requirements' 50%: die 210.816 x 107.693 um
 (22,704 um2, 22.5% smaller), both ring RAMs in the east column under the
 pass-through bus, fences at 70% and the M5 and M6 straps at 4.32 um. It builds
-into `build/compact` and signs off with signoff/spree_lhm_compact.toml. It is
-not signed off yet.
+into `build/compact` and signs off with signoff/spree_lhm_compact.toml.
 
-Its first clean build, compact 1 (`make signoff OUTLINE=compact` at bd33107,
-runs/compact-1.rst, 13,274 s), routed without a violation and needed no ECO
-repair. Its hand-off passed, with the func models within 0.5 ps of the routed
-block. Its sign-off passed 28 checks and failed only the record check, since
-runs/signoff.csv has no row for the compact outline until a run with
-`--record`. Two of our own checks miss:
+Compact 3 is its recording run: `make signoff OUTLINE=compact FLOW_THREADS=14
+SIGNOFF_THREADS=12 SIGNOFF_ARGS=--record` from a clean clone of 577c102 with
+`build/` empty (runs/compact-3.rst). One flow change followed it (63c4f43, the
+port buffers' don't-touch, for release 1.0's outline); the compact placement of
+63c4f43 is compact 3's, cell for cell, so compact 3 stands for main's flow.
+Its sign-off ends **SIGNOFF PASS** for
+`spree_lhm_compact`, 28 checks passed and none failed, and runs/signoff.csv
+holds its 15 figures (ea6007b). The release run (`signoff run --release` at
+ea6007b on compact 3's database, 8 threads beside the own checks) ends
+**SIGNOFF PASS**, 29 passed, its record check 17 of 17. Release 1.1 is not
+tagged yet: release 1.0's outline must first sign off again with the scripts
+both outlines share (below).
 
-| Target | Goal | Compact 1 | Cause and next step |
+The figures below are compact 3's. Targets not listed are met as in release
+1.0's table, from the same sign-off groups (bench, coverage, mutants, gate
+simulation, DRC and LVS).
+
+| Target | Goal | Compact 3 | Source |
 |---|---|---|---|
-| Setup, hold (sign-off) | met at SS, hold at FF | +47.8 ps (shift SS), +79.9 ps func SS; hold +6.6 ps FF | met |
-| Static IR drop | 3% or less | 2.45%, worst at the lane RAM band | met, with the M5 and M6 straps at 4.32 um |
-| Die area | 22,550 to 22,850 um2 | 22,703 um2 | met |
-| Core clock tree skew, registers and SRAM pins | 80 ps or less | 178.5 ps at SS | lane 4's read clocks hung on a net near the root; post_cts.tcl now takes only the deepest register nets |
-| Port buffers within 6 um | all | 1,350 of 2,393 beyond, worst 15.4 um | the 70% fences give port buffers no priority; open in signoff/pending |
+| Setup at SS, func and shift | met | met (func +74.8 ps, shift +40.6 ps; func TT +183.7, FF +242.2) | sign-off timing |
+| Hold at SS and FF, both modes | met | met (+23.0 ps at SS, +5.1 at FF) | sign-off timing |
+| Clock tree insertion, registers and SRAM pins | 350 ps or less | core 315.7 ps at SS, 205.2 at FF; lanes 148.2 to 165.8; apb 141.7 | `make report-clock-tree` |
+| Clock tree skew | 80 ps or less | core 67.1 ps at SS, 50.0 at FF; lanes 19.5 to 26.7; apb 7.6 | `make report-clock-tree` |
+| Gray buses, 17 | 500 ps, 100 ps spread | 236.2 ps, 63.8 ps spread at SS; 123.9 ps, 39.7 ps spread at FF | `make report-gray` |
+| SLVT share | 35% or less | 25.0% of 79,689 logic cells | `make report-cells` |
+| Static IR drop | 3% or less | 2.45% (17.2 mV), worst at the lane RAM band | sign-off ir |
+| DRC, LVS | no error beyond a stock block's | pass; 0 DRC violations, 32,602 markers in rules that stock blocks break too (not judged); 0 router violations | sign-off drc and lvs |
+| Global routing overflow | 0 | 0 (32.3% of the resources; M5 18.9%, M7 11.3%) | compact 3 flow log |
+| Port buffers within 6 um | all | 2,393 of 2,393, worst 3.05 um | `make handoff`, port buffer check |
+| Timing models against the routed block | 10 ps | func 61 of 61 arcs within 0.3 ps, shift 66 of 66 within 0.4 ps, at SS, TT and FF | `make handoff` |
+| Scan shift through 16 chains | pass | pass, 1,374 shift cycles, 13,231 of 13,231 scan flops on the chains | `make scan-sim` |
+| Pass-through, two `core_clk` stages | 520 of 520 bits | 520 of 520 | `make pass-check` |
+| Four-state reset, to the first failover request | no control output unknown | pass (epoch 1, map 68c at 1,700 ns) | `make xcheck` |
+| Outline | die 22,550 to 22,850 um2 | die 210.8 x 107.7 um (22,703 um2), core 206.7 x 103.4 um, 69.6% utilization routed | sign-off size and goals |
 
-The changes after bd33107 (the resizing on routed wires in the ECO, the shared
-Gray bus discovery, the hand-off's shift models and port buffer check, and the
-SRAM clock pins on the deepest nets) go into the derivative's next clean build.
-Release 1.0's outline must also sign off again with the shared scripts before
-release 1.1 is tagged.
+The port buffers are packed onto the free legal sites nearest their pins and
+held there from placement on (2a46bcb, 63c4f43). In compact 1 the legalizer
+left 1,350 of them beyond 6 um in the 70% fences. The core tree's SRAM clock
+pins join only the deepest register nets (2ddf0a2), which brought the core
+skew from compact 1's 178.5 ps to 67.1 ps.
+
+These flow changes are in scripts that release 1.0's outline runs too, so
+release 1.0's outline must sign off again with them (one `make signoff`)
+before release 1.1 is tagged. That run has not been made; until it is, v1.1 is
+not tagged and release 1.0's figures are route 7's.
 
 ## Using it
 
