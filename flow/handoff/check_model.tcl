@@ -106,6 +106,7 @@ puts "tolerance $tolerance ps on setup, hold and latest clock-to-output; derated
 puts [format "%-18s %-10s %-9s %9s %9s %7s %9s" port arc clock model routed diff derated]
 set compared 0
 set missing 0
+set missing_earliest 0
 set untimed 0
 set worst 0.0
 set earliest_gap 0.0
@@ -127,7 +128,11 @@ foreach entry $sample {
     if {$model eq "none" || $routed eq "none"} {
       puts [format "%-18s %-10s %-9s %9s %9s" $name $arc $clock $model $routed]
       lappend problems "$name $arc: an arc on one side only, model $model, routed block $routed"
-      incr missing
+      if {$arc eq "earliest"} {
+        incr missing_earliest
+      } else {
+        incr missing
+      }
       continue
     }
     set diff [expr {$model - $routed}]
@@ -151,7 +156,9 @@ foreach problem $problems {
   puts "problem: $problem"
 }
 if {[llength $problems]} {
-  puts "FAIL: [file tail $model_file]: [llength $problems] of [expr {$compared + $missing}] arcs off or missing"
+  # Earliest rows are listed, not compared, so a missing one is a problem of its own beside the arcs.
+  set off [expr {[llength $problems] - $missing - $missing_earliest}]
+  puts "FAIL: [file tail $model_file]: $off of $compared compared arcs off; on one side only: $missing arc(s), $missing_earliest earliest row(s)"
   exit 1
 }
 if {!$compared} {
