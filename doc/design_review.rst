@@ -454,8 +454,10 @@ floorplan, flow and run records at hand. No requirement was relaxed, and release
        specification, stated as a departure in the specification and in its
        limits file (die from 22,550 to 22,850 um2). Every other target stays.
      - ``signoff lock``, and each configuration signed off against its own
-       outline goal: release 1.0 in route 7; the derivative in compact 3,
-       SIGNOFF PASS with its record (die 22,703 um2).
+       outline goal: release 1.0 in route 7, and again with the scripts that
+       both outlines share in route 8 (``make signoff`` at 960febe, die
+       29,281 um2); the derivative in compact 3, SIGNOFF PASS with its record
+       (die 22,703 um2).
    * - D3
      - CI took about 24 minutes, of which placement was 13 to 14. Placing a
        second outline on every landing would take it to about 45.

@@ -18,7 +18,10 @@ with no stage resumed or copied, and our own reports and ``make handoff`` ran
 on its database. The route 7 run record says how the run was made. A few
 figures that route 7 did not measure are still from route 1 (commit b1e571e)
 or from its hand-off trial (``make handoff`` on the route 1 database), and
-they say so. The verdict and the open item are in section Status.
+they say so. The verdict and the open item are in section Status. Route 8,
+main's rebuild of the same configuration with the scripts it shares with the
+compact outline, signs off too; its figures are in its run record, and its
+views have not been released.
 
 Hand-off views
 --------------
@@ -619,8 +622,9 @@ There the legalizer moved the 119 west-edge buffers out of the exclusive west
 column, and hold repair put delay cells on 1,249 input port nets between pin
 and buffer. 1,071 of its 1,106 outputs are driven from within 9 um, and the APB
 read outputs, five of which are in the model check's sample, agree within
-1.8 ps. The miss stays open for release 1.0 (``handoff-port-buffers-frozen`` in
-signoff/pending) until its outline is rebuilt. In route 6 some port buffers
+1.8 ps. The miss stays open for release 1.0.1's views
+(``handoff-port-buffers-frozen`` in signoff/pending). Route 8, main's rebuild
+of the same outline, holds all 2,393 within 3.04 um (``pass_out[115]`` the farthest). In route 6 some port buffers
 stood 100 um and more from their pins, and the FF model was 10.3 ps early on
 ``scan_out[0]``. In route 7 that arc agrees within 0.4 ps at every corner, and
 so does ``fec_data[79]``.

@@ -248,3 +248,13 @@ run reaches the clock tree, global routing and detailed routing.
      - 0 (sign-off drc; 32,602 markers in rules that stock blocks break too)
      - 10,998 um2 of cells, 80,350 placed, in a 22,703 um2 die
      - compact-3.rst
+   * - route 8, release 1.0's outline with the shared scripts
+     - 960febe, one clean build; record 47b75f7
+     - SIGNOFF PASS (28 passed); release run 29 passed; every own check and hand-off view passes
+     - +51.9 (sign-off, func SS); shift +99.7
+     - 0
+     - +23.0 SS, +3.6 FF (sign-off, func); shift +6.9 FF
+     - 0 (global routing 23.8% of the resources)
+     - 0 (sign-off drc; 32,025 markers in rules that stock blocks break too)
+     - 11,072 um2 of cells, 81,013 placed
+     - route-8.rst

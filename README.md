@@ -42,17 +42,24 @@ constraints unchanged (runs/route-7.rst, section Release 1.0.1 views). It adds t
 models of scan shift, the port buffer check and the proof of shift mode's
 false path to the scan flops' D pins (section Hand-off views). The port buffer
 check fails on route 7 (198 of 2,393 port cells beyond 6 um of their pins,
-worst 31.7 um), which stays open in signoff/pending. The cause is traced in
-runs/route-7.rst, and the flow fix goes into the compact outline's layout.
+worst 31.7 um), which stays open in signoff/pending for release 1.0.1's views.
+The cause is traced in runs/route-7.rst; the flow now holds the port buffers
+at their pins, and route 8 below passes the check.
 
 Main has moved on since release 1.0 for the compact outline derivative
 (release 1.1, `make OUTLINE=compact`, below), which signs off in compact 3. Its
 flow changes touch scripts that release 1.0's outline runs too: one func SDC
-for the flow and sign-off, the outline settings, the port buffers held at their
-pins, the fence adoption, the ECO and the tree's SRAM clock pins. Release 1.0's
-layout was built by v1.0, and `make signoff` on main rebuilds it with those
-changes; that rebuild has not been run yet, so release 1.0's figures are those
-of route 7.
+for the flow and sign-off, the port buffers held at their pins, the fence
+adoption, the ECO and the tree's SRAM clock pins. Route 8 is `make signoff` of
+release 1.0's configuration on main with those changes: `make signoff
+FLOW_THREADS=14 SIGNOFF_THREADS=12 SIGNOFF_ARGS=--record` from a clean clone
+of 960febe with `build/` empty (runs/route-8.rst). Its sign-off ends **SIGNOFF
+PASS** for `spree_lhm`, 28 passed and none failed; every own check and
+hand-off view passes on it, the port buffer check included; and `signoff run
+--release` at 47b75f7, whose runs/signoff.csv holds route 8's figures, ends
+**SIGNOFF PASS**, 29 passed, its record check 17 of 17. Tags v1.0 and v1.0.1
+keep route 7's layout and views, and the table below stays route 7's; route
+8's figures follow it.
 
 The RTL is frozen, and the outline with it (die 240.006 x 122.003 um, core
 235.926 x 117.720 um, set explicitly in the flow and held by the floorplan
@@ -76,10 +83,10 @@ Still open, in signoff/pending as the project's own rows:
   difference reaches the ports only at a join window boundary that the
   specification does not fix, so no bench case kills it (design review,
   finding 18). The mutant is not in the sign-off's draw.
-- Release 1.0's port buffers: 198 of its 2,393 port cells stand beyond 6 um of
-  their pins, the worst 31.7 um (`make handoff`, port buffer check).
-- Release 1.0's outline has not signed off again with the scripts it shares
-  with the derivative, so release 1.1 is not tagged.
+- Release 1.0.1's port buffers: in route 7's views 198 of the 2,393 port
+  cells stand beyond 6 um of their pins, the worst 31.7 um (`make handoff`,
+  port buffer check). Route 8, main's build of the same configuration, passes
+  it; no release of route 8's views has been made.
 
 | Target | Goal | Measured (route 7 unless named) | Source |
 |---|---|---|---|
@@ -103,6 +110,25 @@ Still open, in signoff/pending as the project's own rows:
 | Pass-through, two `core_clk` stages | 520 of 520 bits | 520 of 520 | `make pass-check` |
 | Four-state reset, to the first failover request | no control output unknown | pass (epoch 1, map 68c at 1,700 ns) | `make xcheck` |
 | Outline | fixed at RTL freeze | die 240.0 x 122.0 um (29,281 um2, goal 29,250 to 29,300), core 235.9 x 117.7 um, 53.9% utilization | sign-off size and goals |
+
+Route 8's figures, where they differ from route 7's. Targets not listed are met
+as in the table above, from the same sign-off groups (bench, coverage, mutants,
+gate simulation, LVS) and own checks (scan shift, pass-through, four-state
+reset).
+
+| Target | Goal | Route 8 | Source |
+|---|---|---|---|
+| Setup at SS, func and shift | met | met (func +51.9 ps, shift +99.7 ps; func TT +166.0, FF +228.3) | sign-off timing |
+| Hold at SS and FF, both modes | met | met (func +23.0 ps at SS, +3.6 at FF; shift +23.7, +6.9) | sign-off timing |
+| Clock tree insertion, registers and SRAM pins | 350 ps or less | core 323.3 ps at SS, 206.9 at FF; lanes 143.8 to 158.0; apb 143.3 | `make report-clock-tree` |
+| Clock tree skew | 80 ps or less | core 46.1 ps at SS, 36.0 at FF; lanes 18.3 to 22.5; apb 50.8 | `make report-clock-tree` |
+| Gray buses, 17 | 500 ps, 100 ps spread | 163.8 ps, 66.4 ps spread at SS; 84.8 ps, 32.8 ps spread at FF | `make report-gray` |
+| SLVT share | 35% or less | 24.9% of 80,352 logic cells | `make report-cells` |
+| Static IR drop | 3% or less | 2.38% (16.6 mV) | sign-off ir |
+| DRC | no error beyond a stock block's | 0 DRC violations, 32,025 markers in rules that stock blocks break too (not judged); 0 router violations | sign-off drc |
+| Global routing overflow | 0 | 0 (23.8% of the resources) | route 8 flow log |
+| Port buffers within 6 um | all | 2,393 of 2,393, worst 3.04 um (route 7: 198 beyond, worst 31.7 um) | `make handoff`, port buffer check |
+| Timing models against the routed block | 10 ps | func 61 of 61 arcs within 0.4 ps, shift 66 of 66 within 0.4 ps, at SS, TT and FF | `make handoff` |
 
 The block is flat, so flat timing across a hierarchy does not apply. The
 sign-off's own `clock_skew_ns` reads 341 ps. That is the spread of `scan_clk`
@@ -153,11 +179,13 @@ port buffers' don't-touch, for release 1.0's outline); the compact placement of
 63c4f43 is compact 3's, cell for cell, so compact 3 stands for main's flow.
 Its sign-off ends **SIGNOFF PASS** for
 `spree_lhm_compact`, 28 checks passed and none failed, and runs/signoff.csv
-holds its 15 figures (ea6007b). The release run (`signoff run --release` at
-ea6007b on compact 3's database, 8 threads beside the own checks) ends
-**SIGNOFF PASS**, 29 passed, its record check 17 of 17. Release 1.1 is not
-tagged yet: release 1.0's outline must first sign off again with the scripts
-both outlines share (below).
+holds its 15 figures (ea6007b). The release run (`signoff run --release` on
+compact 3's database) ends **SIGNOFF PASS**, 29 passed, its record check 17 of
+17, at ea6007b and again at 85966b5, whose runs/signoff.csv rows for
+`spree_lhm_compact` are the same. Release 1.0's configuration signs off with
+the shared scripts in route 8 (above), so release 1.1 is tagged v1.1 on
+47b75f7, the commit of route 8's record and release run; from 85966b5 it
+changes only runs/signoff.csv's `spree_lhm` rows.
 
 The figures below are compact 3's. Targets not listed are met as in release
 1.0's table, from the same sign-off groups (bench, coverage, mutants, gate
@@ -187,10 +215,9 @@ left 1,350 of them beyond 6 um in the 70% fences. The core tree's SRAM clock
 pins join only the deepest register nets (2ddf0a2), which brought the core
 skew from compact 1's 178.5 ps to 67.1 ps.
 
-These flow changes are in scripts that release 1.0's outline runs too, so
-release 1.0's outline must sign off again with them (one `make signoff`)
-before release 1.1 is tagged. That run has not been made; until it is, v1.1 is
-not tagged and release 1.0's figures are route 7's.
+These flow changes are in scripts that release 1.0's outline runs too. The
+rule chosen was to sign off release 1.0's outline again with them rather than
+confine them to the derivative's settings: route 8 is that run.
 
 ## Using it
 
