@@ -42,6 +42,9 @@ switch $edge {
   south { set to [list $from_x [expr {$from_y + $step}]] }
   north { set to [list $from_x [expr {$from_y - $step}]] }
 }
+# The flow holds port buffers FIRM, and the database refuses to move a FIRM cell, so the copy's buffer is
+# placed first.
+$buffer setPlacementStatus PLACED
 $buffer setLocation {*}$to
 puts [format "damaged: %s buffer %s moved %.1f um away from the %s edge, from (%.3f, %.3f) to (%.3f, %.3f) um" \
   $port [$buffer getName] $shift $edge [expr {$from_x / double($dbu)}] [expr {$from_y / double($dbu)}] \
