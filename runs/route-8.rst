@@ -249,7 +249,10 @@ check prints, and the record. The derivative's release run was made again at
 85966b5 on compact 3's database (4 threads, 4,234 s to its last group) and
 ends ``SIGNOFF PASS spree_lhm_compact: 29 passed``, its record check 17 of 17;
 47b75f7 changes only the ``spree_lhm`` rows of runs/signoff.csv from there.
-47b75f7 is tagged v1.1.
+
+e75021f then fixed the damaged-input test of the port buffer check (below), so
+both release runs are made again on the commit that follows it, which is the
+one tagged v1.1.
 
 What stays open
 ---------------
@@ -264,3 +267,15 @@ What stays open
 - The ECO's resizing acted on the frozen outline here; in the derivative's
   builds (compact 1 and 3) the ECO had nothing to repair, so it has not acted
   on the compact outline.
+
+Damaged inputs
+--------------
+
+``make handoff-check-damaged`` on route 8's views, run after ``make signoff``
+at 47b75f7, failed every damaged model, abstract, SPEF, SDC and manifest as it
+should, with the new FAIL line counts (``FAIL: spree_lhm_shift_SS.lib: 0 of 65
+compared arcs off; on one side only: 1 arc(s), 1 earliest row(s)`` for the
+dropped ``scan_out[3]`` arc), and then stopped: the damage script could not
+move ``fec_data[100]``'s buffer (``ODB-0359``), since the flow now holds port
+buffers FIRM and route 7's were not. e75021f places the copy's buffer before
+moving it.
