@@ -251,8 +251,17 @@ ends ``SIGNOFF PASS spree_lhm_compact: 29 passed``, its record check 17 of 17;
 47b75f7 changes only the ``spree_lhm`` rows of runs/signoff.csv from there.
 
 e75021f then fixed the damaged-input test of the port buffer check (below), so
-both release runs are made again on the commit that follows it, which is the
-one tagged v1.1.
+both release runs were made again at 06b6f32, which follows it with documents
+only, side by side on 6 threads each, on the same two databases:
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS spree_lhm: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS spree_lhm_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+(3,255 s and 2,643 s to their last groups.) 06b6f32 is tagged v1.1.
 
 What stays open
 ---------------
@@ -278,4 +287,10 @@ compared arcs off; on one side only: 1 arc(s), 1 earliest row(s)`` for the
 dropped ``scan_out[3]`` arc), and then stopped: the damage script could not
 move ``fec_data[100]``'s buffer (``ODB-0359``), since the flow now holds port
 buffers FIRM and route 7's were not. e75021f places the copy's buffer before
-moving it.
+moving it. Run again at e75021f, the target went through every damage, the
+port buffer's last:
+
+.. code-block:: text
+
+   damaged hand-off: the manifest fails as it should
+   damaged port buffer: the check fails as it should (problem: fec_data[100] buffer output1984 (BUFx2_ASAP7_75t_L) stands 41.92 um from its pin, beyond 6.00 um)

@@ -183,8 +183,8 @@ holds its 15 figures (ea6007b). The release run (`signoff run --release` on
 compact 3's database) ends **SIGNOFF PASS**, 29 passed, its record check 17 of
 17, at ea6007b and again at 85966b5, whose runs/signoff.csv rows for
 `spree_lhm_compact` are the same. Release 1.0's configuration signs off with
-the shared scripts in route 8 (above), so release 1.1 is tagged v1.1 on the
-commit where both release runs were made last (runs/route-8.rst, section
+the shared scripts in route 8 (above), and both release runs end **SIGNOFF
+PASS**, 29 passed, at 06b6f32, which is tagged v1.1 (runs/route-8.rst, section
 Release run).
 
 The figures below are compact 3's. Targets not listed are met as in release
