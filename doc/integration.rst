@@ -624,9 +624,9 @@ and buffer. 1,071 of its 1,106 outputs are driven from within 9 um, and the APB
 read outputs, five of which are in the model check's sample, agree within
 1.8 ps. The miss stays open for release 1.0.1's views
 (``handoff-port-buffers-frozen`` in signoff/pending). Route 8, main's rebuild
-of the same outline, holds all 2,393 within 3.04 um (``pass_out[115]`` the farthest). In route 6 some port buffers
-stood 100 um and more from their pins, and the FF model was 10.3 ps early on
-``scan_out[0]``. In route 7 that arc agrees within 0.4 ps at every corner, and
+of the same outline, holds all 2,393 within 3.04 um (``pass_out[115]`` the
+farthest). In route 6 some port buffers stood 100 um and more from their pins,
+and the FF model was 10.3 ps early on ``scan_out[0]``. In route 7 that arc agrees within 0.4 ps at every corner, and
 so does ``fec_data[79]``.
 
 ``make handoff-check-damaged`` gives each check a damaged input, and on route

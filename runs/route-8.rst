@@ -228,7 +228,8 @@ Route 7 had 198 port cells beyond 6 um, the worst 31.7 um. The timing models
 agree with the routed block within 0.4 ps on every compared arc at every
 corner (route 7: 1.8 ps). The manifest's local change is runs/signoff.csv,
 which the sign-off's ``--record`` had just written. ``make
-handoff-check-damaged`` was not run on route 8's views.
+handoff-check-damaged`` is not part of ``make signoff``; it was run on route
+8's views afterwards (section Damaged inputs).
 
 Release run
 -----------
