@@ -284,6 +284,19 @@ core reset; an apb reset changes no register.
      - RO
      - 0
      - [15:0] ticks taken, [31:16] scoring passes, each wrapping
+   * - 0x02C
+     - ``FLAG_CAUSE``
+     - RO
+     - 0
+     - from release 1.2: lane N in [5N+4:5N], the conditions that held at the
+       end of the last scoring pass: [0] not alive, [1] error sum over
+       ``ERR_SUM_LIMIT``, [2] error slope, [3] laser bias slope, [4] receive
+       power drop, each over its limit; [31:25] read 0. Written in the same
+       cycle as ``LANE_STATUS`` [19:15], so lane N is flagged exactly when one
+       of its bits is set: read a flag and its cause together from this
+       register in one access, since a pass can end between a read of
+       ``LANE_STATUS`` and one of ``FLAG_CAUSE``. Releases 1.0 and 1.1 leave
+       0x02C unmapped
    * - 0x030
      - ``ERR_SLOPE_LIMIT``
      - RW

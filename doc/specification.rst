@@ -368,6 +368,20 @@ dividing. A lane is flagged at the end of the pass when any of these holds:
 - ``F`` of its laser bias exceeds ``16 * BIAS_SLOPE_LIMIT``;
 - ``-F`` of its receive power exceeds ``16 * POWER_SLOPE_LIMIT``.
 
+From release 1.2 the block also keeps which of these conditions held. Every
+condition that holds for a lane at the end of the pass sets its bit in the
+read-only register ``FLAG_CAUSE`` (offset 0x02C), lane ``N`` in bits
+``[5N+4:5N]``: [0] not alive, [1] error sum over ``ERR_SUM_LIMIT``, [2] error
+slope, [3] laser bias slope, [4] receive power drop, each over its limit, and
+every condition that held is set, not only the first. Bits [31:25] read 0. All
+25 bits are written in the same cycle as the flags (``LANE_STATUS`` [19:15]), so
+a lane is flagged exactly when one of its five bits is set, and a read between
+passes returns the last pass. A core reset clears the register; an apb reset
+leaves it. A pass can end between two reads, so software that needs a flag
+and its cause together reads both from ``FLAG_CAUSE`` in one access. Release
+1.0 and 1.1 have no such register and end a read of 0x02C with
+``apb_pslverr``.
+
 A slope alone would pass a lane that is constantly bad, so the sum and the lock
 rules come first. The limits are unsigned 32-bit registers, and every compare
 is exact in 40-bit two's complement.
