@@ -18,7 +18,8 @@ THREADS ?= 4
 SIGNOFF_THREADS ?= 8
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv (the release run)
 SIGNOFF_ARGS ?=
-OWN_CHECKS = report-gray report-clock-tree report-cells report-worst-setup scan-sim xcheck pass-check handoff
+LAYOUT_CHECKS = report-gray report-clock-tree report-cells report-worst-setup scan-sim xcheck pass-check
+OWN_CHECKS = $(LAYOUT_CHECKS) handoff
 
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 MACRO_MODELS := rtl/macros/fakeregfile_64x64.v rtl/macros/fakeram_256x64.v
@@ -48,7 +49,7 @@ bench: $(BUILD)/sim/Vspree_lhm_tb
 
 # CONTINUOUS INTEGRATION
 # Both outlines are placed and held to their floorplan, each in a make of its own.
-ci: model-test check $(OUTLINES:%=ci-flow-%)
+ci: model-test check eco1-ci $(OUTLINES:%=ci-flow-%)
 
 ci-flow-%:
 	+$(MAKE) --no-print-directory ci-flow OUTLINE=$*
@@ -61,12 +62,32 @@ check:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/check
 
 # A full rebuild to GDS, the ECO stage included, then the sign-off command and the project's own reports.
-# Every part runs even when an earlier one fails; the target fails if any did.
+# Every part runs even when an earlier one fails; the target fails if any did. On release 1.0's outline the
+# functional ECO of release 1.2 (eco/eco.mk) is built, signed off and checked beside release 1.0's sign-off and
+# checks, and only its hand-off views are built, since they replace release 1.0's. The sign-off runs take turns
+# at the run record.
+ifeq ($(OUTLINE),frozen)
+SIGNOFF_CHECKS = $(LAYOUT_CHECKS)
+SIGNOFF_ECO = eco1-signoff
+else
+SIGNOFF_CHECKS = $(OWN_CHECKS)
+SIGNOFF_ECO =
+endif
+
 signoff:
 	@start=$$(date +%s); status=0; \
 	$(MAKE) --no-print-directory flow-finish || exit 1; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/full || status=1; \
-	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || { echo "FAILED: $$check"; status=1; }; done; \
+	if [ -n "$(SIGNOFF_ECO)" ]; then \
+	  $(MAKE) --no-print-directory $(SIGNOFF_ECO) SIGNOFF_START=$$start > $(BUILD)/$(SIGNOFF_ECO).log 2>&1 & eco=$$!; \
+	fi; \
+	flock $(BUILD)/signoff.lock signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/full \
+	  || status=1; \
+	for check in $(SIGNOFF_CHECKS); do $(MAKE) --no-print-directory $$check || { echo "FAILED: $$check"; status=1; }; done; \
+	echo "make signoff: $(SIGNOFF_CONFIG) and its checks after $$(( $$(date +%s) - start )) s, status $$status"; \
+	if [ -n "$(SIGNOFF_ECO)" ]; then \
+	  wait $$eco || { echo "FAILED: $(SIGNOFF_ECO), see $(BUILD)/$(SIGNOFF_ECO).log"; status=1; }; \
+	  grep -E '^(SIGNOFF|FAILED|make |eco1 )' $(BUILD)/$(SIGNOFF_ECO).log; \
+	fi; \
 	echo "make signoff: $$(( $$(date +%s) - start )) s, status $$status"; exit $$status
 
 clean:
@@ -79,3 +100,4 @@ clean:
 -include tb/checks.mk
 -include scripts/pass_through.mk
 -include flow/handoff.mk
+-include eco/eco.mk
