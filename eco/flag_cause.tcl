@@ -233,7 +233,7 @@ set boundary(flag_cause_health,clk) $leaf_net
 # CELLS
 # Flops become the block's scan flop (SDFH, with D, CLK and QN as DFFHQN has them); the other cells take their
 # module's instance prefix and a number.
-set scan_enable_of [dict create]
+set ::pinned [dict create]
 set added {}
 set flops {}
 set inner [dict create]
@@ -305,12 +305,6 @@ foreach inst $flops {
   [$inst findITerm SE] connect $scan_enable
 }
 
-# FANOUT
-# Synthesis left the patch's enables, the reset and the scan enable with up to 45 loads on one pin. Loads of the
-# patch beyond 8 on one net go to new buffers, at most 16 loads each, so that no net of the release gains more
-# than a few loads.
-set buffer_master [master BUFx4f_ASAP7_75t_L]
-set buffers 0
 proc patch_loads {net} {
   set loads {}
   foreach iterm [$net getITerms] {
@@ -320,6 +314,46 @@ proc patch_loads {net} {
   }
   return $loads
 }
+
+# REPEATERS
+# A patch input whose source lies more than 50 um from its module's stage (the alive flags, from read control)
+# gets a buffer beside that source, so the source's own net gains one short load and the long wire has a driver.
+set repeaters {}
+foreach key [lsort [array names boundary]] {
+  if {[regexp {,(clk|flag_cause_n|rdata_next|error_next)} $key]} {
+    continue
+  }
+  set net $boundary($key)
+  set source [driver $net]
+  set module [lindex [split $key ,] 0]
+  if {$source eq "" || [distance [center $source] $anchor($module)] <= 50 * $dbu} {
+    continue
+  }
+  set prefix [expr {$module eq "flag_cause_read" ? "u_core_registers" : "u_health"}]
+  set repeater [odb::dbInst_create $block [master BUFx4f_ASAP7_75t_L] $prefix/eco1_repeater_[llength $repeaters]]
+  set output [new_net $prefix/eco1_repeater_net_[llength $repeaters]]
+  foreach iterm [patch_loads $net] {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$repeater findITerm A] connect $net
+  [$repeater findITerm Y] connect $output
+  dict set ::module_of [$repeater getName] $module
+  dict set ::pinned [$repeater getName] [center $source]
+  lappend added $repeater
+  lappend repeaters $repeater
+  line [format "repeat   %s from %s, %.1f um from the stage" [lindex [split $key ,] 1] [plain [$source getName]] \
+    [expr {[distance [center $source] $anchor($module)] / double($dbu)}]]
+  set boundary($key) $output
+  dict set inner repeater,[llength $repeaters] $output
+}
+
+# FANOUT
+# Synthesis left the patch's enables, the reset and the scan enable with up to 45 loads on one pin. Loads of the
+# patch beyond 8 on one net go to new buffers, at most 16 loads each, so that no net of the release gains more
+# than a few loads.
+set buffer_master [master BUFx4f_ASAP7_75t_L]
+set buffers 0
 
 set fanout_nets [concat [dict values $inner] [list $scan_enable]]
 foreach key [array names boundary] {
@@ -367,9 +401,9 @@ foreach net [concat [dict values $inner] [lmap {key net} [array get boundary] {s
     fail "net [$net getName] has $drivers drivers and $loads loads"
   }
 }
-line [format "patch    %d cells added: %d flops, %d logic cells, %d fanout buffers, 1 leaf buffer (%s on %s)" \
-  [expr {[llength $added] + 1}] [llength $flops] [expr {[llength $added] - [llength $flops] - $buffers}] $buffers \
-  [[$leaf_buffer getMaster] getName] [$branch getName]]
+line [format "patch    %d cells added: %d flops, %d logic cells, %d repeaters, %d fanout buffers, 1 leaf buffer (%s on %s)" \
+  [expr {[llength $added] + 1}] [llength $flops] [expr {[llength $added] - [llength $flops] - [llength $repeaters] - $buffers}] \
+  [llength $repeaters] $buffers [[$leaf_buffer getMaster] getName] [$branch getName]]
 
 # PLACEMENT
 # The flops start together at the compare stage. Each logic cell starts at the mean of the pins it connects to,
@@ -402,11 +436,15 @@ proc pull_points {inst positions} {
 
 set positions [dict create]
 foreach inst $added {
-  dict set positions [$inst getName] $anchor([dict get $::module_of [$inst getName]])
+  if {[dict exists $::pinned [$inst getName]]} {
+    dict set positions [$inst getName] [dict get $::pinned [$inst getName]]
+  } else {
+    dict set positions [$inst getName] $anchor([dict get $::module_of [$inst getName]])
+  }
 }
 for {set pass 0} {$pass < 20} {incr pass} {
   foreach inst $added {
-    if {$inst in $flops} {
+    if {$inst in $flops || [dict exists $::pinned [$inst getName]]} {
       continue
     }
     set points [pull_points $inst $positions]
@@ -513,13 +551,25 @@ while {[llength $left] > 0} {
   set here [center $inst]
 }
 
+# The chain enters the new leaf's flops from an old leaf through one hold cell, since shift hold between
+# neighbours on different leaves had no margin in the first trial (-1.9 ps at FF).
 set scan_net [pin_net $next SI]
 [$next findITerm SI] disconnect
+set hold_cell [odb::dbInst_create $block [master HB1xp67_ASAP7_75t_R] u_health/eco1_scan_hold]
+set held [new_net u_health/eco1_scan_hold_net]
+[$hold_cell findITerm A] connect $scan_net
+[$hold_cell findITerm Y] connect $held
+set scan_net $held
 foreach inst $order {
   [$inst findITerm SI] connect $scan_net
   set scan_net [pin_net $inst QN]
 }
 [$next findITerm SI] connect $scan_net
+lassign [center [lindex $order 0]] x y
+$hold_cell setLocation $x $y
+$hold_cell setPlacementStatus PLACED
+dict set positions [$hold_cell getName] [list $x $y]
+lappend added $hold_cell
 
 set handle [open $::env(ECO_CHAINS_OUT) w]
 foreach chain $chains {
@@ -528,7 +578,7 @@ foreach chain $chains {
   puts $handle "chain $index $clock $length [[lindex $members 0] getName] [[lindex $members end] getName]"
 }
 close $handle
-line [format "scan     %d flops into chain %d between %s and %s, now %d flops" [llength $order] $chain_index \
+line [format "scan     %d flops into chain %d between %s and %s behind one hold cell, now %d flops" [llength $order] $chain_index \
   [plain [$previous getName]] [plain [$next getName]] [expr {[llength [lindex $chains $chain_index 2]] + [llength $order]}]]
 
 # LEGALIZATION
