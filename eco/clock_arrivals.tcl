@@ -15,12 +15,15 @@ read_spef $::env(ARRIVALS_SPEF)
 set out [open $::env(ARRIVALS_OUT) w]
 set count 0
 foreach inst [get_cells -hierarchical *] {
-  set master [get_property [get_lib_cells -of_objects $inst] name]
+  set master [get_property $inst ref_name]
   if {![string match SDFH* $master] && ![string match DFF* $master]} {
     continue
   }
   set clock [get_pins -of_objects $inst -filter "name == CLK"]
   set data [get_pins -of_objects $inst -filter "name == D"]
+  if {[llength $clock] != 1 || [llength $data] != 1} {
+    error "[get_full_name $inst] ($master) has no single CLK and D pin"
+  }
   set arrival [get_property $clock arrival_min_rise]
   set slack [get_property $data slack_min]
   if {$arrival eq "" || $slack eq ""} {

@@ -13,7 +13,7 @@ ECO1_RTL       = $(patsubst rtl/%,$(ECO1_SRC)/rtl/%,$(RTL))
 ECO1_BENCH     = $(ECO1_SRC)/tb/spree_lhm_tb.sv
 
 .PHONY: eco1-sources eco1-synth eco1-sim eco1-bench eco1-check eco1-flow eco1-finish eco1-signoff eco1-abstract eco1-ci \
-	eco1-clock-moves eco1-clock-moves-damaged
+	eco1-clock-moves eco1-clock-moves-damaged eco1-vectors
 
 # SOURCES
 # The copies are made again only when the content of what they come from changes, so that their dates stay put.
@@ -124,8 +124,8 @@ eco1-flow: $(ECO1_STAMPS)/eco.hash
 eco1-finish: $(ECO1_STAMPS)/finish.hash
 
 # SIGN-OFF
-# The ECO's chain: synthesis of the patched RTL, the ECO stage and finishing, the sign-off command, the layout
-# checks on the ECO's database and its hand-off views. Each check runs even when an earlier one fails.
+# The ECO's chain: synthesis of the patched RTL, the ECO stage and finishing, the sign-off command, then the layout
+# checks on the ECO's database beside its hand-off views. Each check runs even when an earlier one fails.
 ECO1_BASE ?= $(FLOW_RESULTS)
 ECO1_BASE_SIGNOFF ?= $(BUILD)/signoff/full
 ECO1_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO1) RTL='$(ECO1_RTL)' ECO1_BASE=$(abspath $(ECO1_BASE)) \
@@ -138,8 +138,12 @@ eco1-signoff:
 	flock $(BUILD)/signoff.lock signoff run $(ECO1_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out $(ECO1)/signoff/full \
 	  || status=1; \
 	echo "eco1 signed off after $$(( $$(date +%s) - start )) s"; \
-	for check in $(OWN_CHECKS) eco1-abstract eco1-clock-moves; do \
+	$(ECO1_MAKE) handoff > $(ECO1)/handoff.log 2>&1 & handoff=$$!; \
+	for check in $(LAYOUT_CHECKS) eco1-clock-moves; do \
 	  $(ECO1_MAKE) $$check || { echo "FAILED: eco1 $$check"; status=1; }; done; \
+	wait $$handoff || { echo "FAILED: eco1 handoff, see $(ECO1)/handoff.log"; status=1; }; \
+	grep -E '^(PASS|FAIL|make handoff)' $(ECO1)/handoff.log; \
+	$(ECO1_MAKE) eco1-abstract || { echo "FAILED: eco1 eco1-abstract"; status=1; }; \
 	echo "make eco1-signoff: $$(( $$(date +%s) - start )) s, status $$status"; exit $$status
 
 # No pin moves, so the ECO's LEF abstract must equal the one that release 1.0's database gives. Run in the ECO's
@@ -157,7 +161,7 @@ eco1-abstract:
 # CONTINUOUS INTEGRATION
 # The patched sources against the lock, the design rules and the bench, and the ECO level's constraints on the
 # patched RTL's netlist.
-eco1-ci: eco1-synth
+eco1-ci: eco1-synth eco1-vectors
 	signoff run $(ECO1_CONFIG) --only lock,design,bench -j $(THREADS) --out $(ECO1)/signoff/check
 	signoff run $(ECO1_CONFIG) --early $(ECO1_SYNTH)/results/asap7/spree_lhm/base/1_2_yosys.v --out $(ECO1)/signoff_early
 
@@ -187,3 +191,14 @@ eco1-clock-moves-damaged:
 	  > $(BUILD)/reports/clock_moves_damaged.txt; then echo "FAIL: a hold miss at $$name passed"; exit 1; fi; \
 	grep -F "problem: $$name holds by -1.00 ps" $(BUILD)/reports/clock_moves_damaged.txt \
 	  && echo "eco1-clock-moves-damaged: fails as it should"
+
+# The expected causes of the scoring cases come from the reference model; the committed copies must match it.
+eco1-vectors:
+	@mkdir -p $(ECO1)/vectors
+	python3 eco/cause_vectors.py $(ECO1)/vectors
+	@for case in ramp dark; do \
+	  cmp $(ECO1)/vectors/score_$${case}_cause.mem tests/cases/score_$${case}_cause.mem \
+	    || { echo "FAIL: tests/cases/score_$${case}_cause.mem differs from the model's"; exit 1; }; done
+	@echo "PASS: both cause vectors equal the model's"
+
+-include eco/bench.mk
