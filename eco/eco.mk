@@ -37,17 +37,17 @@ $(eval $(call eco1_copy,tb,$(BENCH) eco/tb.patch design.json eco/design.py,$(BEN
 eco1-sources: $(ECO1_SRC)/rtl.hash $(ECO1_SRC)/tb.hash
 
 # LOCAL SIMULATION OF THE PATCHED RTL AND BENCH
-$(ECO1)/sim/Vspree_lhm_tb: $(ECO1_SRC)/rtl.hash $(ECO1_SRC)/tb.hash $(MACRO_MODELS) $(CELL_MODELS)
-	mkdir -p $(ECO1)/sim
+$(ECO1)/bench/Vspree_lhm_tb: $(ECO1_SRC)/rtl.hash $(ECO1_SRC)/tb.hash $(MACRO_MODELS) $(CELL_MODELS)
+	mkdir -p $(ECO1)/bench
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT --timescale 1ns/1fs -j $(THREADS) \
-	  --top-module spree_lhm_tb --Mdir $(ECO1)/sim -o Vspree_lhm_tb $(ECO1_RTL) $(MACRO_MODELS) $(CELL_MODELS) $(ECO1_BENCH) \
-	  > $(ECO1)/sim/build.log
+	  --top-module spree_lhm_tb --Mdir $(ECO1)/bench -o Vspree_lhm_tb $(ECO1_RTL) $(MACRO_MODELS) $(CELL_MODELS) $(ECO1_BENCH) \
+	  > $(ECO1)/bench/build.log
 
 # One run: make eco1-sim TEST=scoring
-eco1-sim: $(ECO1)/sim/Vspree_lhm_tb
+eco1-sim: $(ECO1)/bench/Vspree_lhm_tb
 	$< +test=$(TEST) +period_ns=0.941
 
-eco1-bench: $(ECO1)/sim/Vspree_lhm_tb
+eco1-bench: $(ECO1)/bench/Vspree_lhm_tb
 	@for run in $(RUNS); do $< +test=$$run +period_ns=0.941 | grep -E '^BENCH (PASS|FAIL)' | tail -1 | sed "s/^/$$run: /"; done
 
 # The sign-off command's checks that need only the sources, on the patched copies.
@@ -93,6 +93,9 @@ ECO1_STAGE_INPUTS = $(FLOW_STAMPS)/finish.hash $(ECO1_PATCH)/flag_cause_read.cel
 	constraints/func.sdc constraints/shift.sdc
 ECO1_FINISH_INPUTS = $(ECO1_STAMPS)/eco.hash flow/final_rc.tcl flow/config.mk
 
+# The checks run in a make whose BUILD is the ECO's folder, where the flow's own stage rules name the same
+# stamps; the ECO's stages are left out there.
+ifneq ($(abspath $(BUILD)),$(abspath $(ECO1)))
 $(ECO1_STAMPS)/eco.hash: $(FLOW_STAMPS)/finish.hash $(ECO1_PATCH)/flag_cause_read.cells FLOW_FORCE
 	@mkdir -p $(ECO1_STAMPS)
 	@hash=$$(cat $(ECO1_STAGE_INPUTS) | sha256sum | cut -c1-16); \
@@ -122,6 +125,7 @@ $(ECO1_STAMPS)/finish.hash: $(ECO1_STAMPS)/eco.hash FLOW_FORCE
 
 eco1-flow: $(ECO1_STAMPS)/eco.hash
 eco1-finish: $(ECO1_STAMPS)/finish.hash
+endif
 
 # SIGN-OFF
 # The ECO's chain: synthesis of the patched RTL, the ECO stage and finishing, the sign-off command, then the layout
@@ -161,7 +165,7 @@ eco1-abstract:
 # CONTINUOUS INTEGRATION
 # The patched sources against the lock, the design rules and the bench, and the ECO level's constraints on the
 # patched RTL's netlist.
-eco1-ci: eco1-synth eco1-vectors
+eco1-ci: eco1-sources eco1-synth eco1-vectors
 	signoff run $(ECO1_CONFIG) --only lock,design,bench -j $(THREADS) --out $(ECO1)/signoff/check
 	signoff run $(ECO1_CONFIG) --early $(ECO1_SYNTH)/results/asap7/spree_lhm/base/1_2_yosys.v --out $(ECO1)/signoff_early
 
