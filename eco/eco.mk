@@ -31,7 +31,7 @@ $(ECO1_SRC)/$(1).hash: $(2) FLOW_FORCE
 endef
 
 $(eval $(call eco1_copy,rtl,$(RTL) eco/rtl.patch,$(RTL),eco/rtl.patch,))
-$(eval $(call eco1_copy,tb,$(BENCH) eco/tb.patch design.json eco/design.py,$(BENCH),eco/tb.patch,\
+$(eval $(call eco1_copy,tb,$(BENCH) tb/reset_x_tb.v eco/tb.patch design.json eco/design.py,$(BENCH) tb/reset_x_tb.v,eco/tb.patch,\
 	python3 eco/design.py design.json $(ECO1_SRC) > $(ECO1_SRC)/design.json &&))
 
 eco1-sources: $(ECO1_SRC)/rtl.hash $(ECO1_SRC)/tb.hash
@@ -132,8 +132,8 @@ endif
 # checks on the ECO's database beside its hand-off views. Each check runs even when an earlier one fails.
 ECO1_BASE ?= $(FLOW_RESULTS)
 ECO1_BASE_SIGNOFF ?= $(BUILD)/signoff/full
-ECO1_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO1) RTL='$(ECO1_RTL)' ECO1_BASE=$(abspath $(ECO1_BASE)) \
-	ECO1_BASE_SIGNOFF=$(abspath $(ECO1_BASE_SIGNOFF))
+ECO1_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO1) RTL='$(ECO1_RTL)' XCHECK_BENCH=$(ECO1_SRC)/tb/reset_x_tb.v \
+	ECO1_BASE=$(abspath $(ECO1_BASE)) ECO1_BASE_SIGNOFF=$(abspath $(ECO1_BASE_SIGNOFF))
 
 eco1-signoff:
 	@start=$${SIGNOFF_START:-$$(date +%s)}; status=0; \

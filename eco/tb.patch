@@ -394,3 +394,14 @@
    endtask
  
    // RUN: WORKLOAD
+--- a/tb/reset_x_tb.v
++++ b/tb/reset_x_tb.v
+@@ -347,7 +347,7 @@
+     for (address = 12'h000; address < 12'h080; address = address + 12'h004) begin
+       apb_access(1'b0, address, 32'd0);
+       accesses = accesses + 1;
+-      mapped = address <= 12'h028 || (address >= 12'h030 && address <= 12'h050) ||
++      mapped = address <= 12'h02C || (address >= 12'h030 && address <= 12'h050) ||
+                (address >= 12'h060 && address <= 12'h070);
+       if (^read_data === 1'bx)
+         $display("XCHECK read of 0x%03h returned %h", address, read_data);

@@ -5,11 +5,12 @@ SCAN_CHAINS ?= $(BUILD)/flow/results/asap7/spree_lhm/base/scan_chains.txt
 SCAN_CELLS := $(CHECK_SIM)/cells/asap7_cells.v
 SCAN_DAMAGED_CHAIN ?= 3
 XCHECK_SKIPPED ?= core lane2 apb
+XCHECK_BENCH ?= tb/reset_x_tb.v
 
 .PHONY: xcheck xcheck-damaged scan-sim scan-sim-damaged scan-sim-damaged-se
 
 # FOUR-STATE RESET CHECK
-$(CHECK_SIM)/reset_x.vvp: $(RTL) $(MACRO_MODELS) $(CELL_MODELS) tb/reset_x_tb.v
+$(CHECK_SIM)/reset_x.vvp: $(RTL) $(MACRO_MODELS) $(CELL_MODELS) $(XCHECK_BENCH)
 	@test -n "$(RTL)" || { echo "xcheck: RTL list is empty, include tb/checks.mk from the top Makefile"; exit 1; }
 	mkdir -p $(CHECK_SIM)
 	iverilog -g2012 -o $@ -s reset_x_tb $^
