@@ -492,3 +492,100 @@ floorplan, flow and run records at hand. No requirement was relaxed, and release
        check-floorplan-other``, which must fail on the die, the core, the
        utilization and the ring orientation when given the other outline's
        values.
+
+Functional ECO 1: the flag cause register
+-----------------------------------------
+
+Release 1.2 adds ``FLAG_CAUSE`` to the signed-off block as an ECO on release
+1.0's routed database, with the frozen RTL, bench and build scripts left as
+they are. Its plan had a review of its own against the requirements, the
+release as signed off (RTL, bench, ECO stage and run records) and the budgets,
+worked through normal operation, mode changes and resets. No requirement was
+relaxed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 8 36 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The released ``apb`` run probes 0x02C as its first unmapped word and
+       expects ``apb_pslverr`` with data 0. With the register in place that
+       read returns the cause and the write ends without error, so a released
+       case would fail on the patched RTL. A new run for the register would be
+       the bench's thirteenth, one over the limit of twelve.
+     - high
+     - The bench patch moves the unmapped probe to another word and checks
+       0x02C as read-only. The ``FLAG_CAUSE`` cases go into the existing
+       ``scoring`` and ``apb`` runs.
+     - The patched bench: all twelve runs pass on the patched RTL, and
+       ``test=scoring`` and ``test=apb`` pass on both netlists of ECO 1
+       trial 3 (sign-off bench and gatesim). ``make eco1-bench-released``
+       fails both runs on a ``FLAG_CAUSE`` check on release 1.0's RTL, and
+       ``make eco1-bench-mutant`` fails ``test=scoring`` on two mutants of
+       the patch.
+   * - E2
+     - A bound on rerouted nets taken from the patch's size alone cannot hold.
+       The ECO stage reroutes the signal nets of every cell within 2 um of a
+       change, to keep the router from stopping on a pin without an access
+       point (DRT-1231); route 8's repair touched 6 cells and rerouted 505
+       nets, 493 of them neighbours. A patch of a few hundred cells therefore
+       reroutes thousands, and rerouting only the patch's own nets brings the
+       router stops back.
+     - medium
+     - The ECO routes the patch's nets and its neighbours' nets within 2 um.
+       Its bound on rerouted nets is the placed patch's count plus a margin
+       measured on one trial route.
+     - ECO 1 trial 3: the placed patch took the wires of 3,629 nets (338 of
+       its own, 3,291 beside it), and the sign-off counts 2,984 nets
+       rerouted against the bound of 5,200, which adds one repair round of
+       trial 2 (1,472 nets). No routing attempt of trial 2 or 3 stopped on
+       DRT-1231.
+   * - E3
+     - The plan's single ``make signoff`` ran the ECO's round, finishing,
+       sign-off, checks and hand-off after release 1.0's 10,564 s flow, one
+       after another: 20,375 s with the machine to itself and up to 23,004 s
+       beside release 1.0's sign-off and hand-off, more than the six hours of
+       a session.
+     - medium
+     - Release 1.0's hand-off leaves ``make signoff``, since release 1.2's
+       views replace it (``make handoff`` still builds it). The ECO's chain
+       runs beside release 1.0's sign-off and checks. The budget, about 5.7
+       to 6.3 hours from route 8's stage times, is stated, and the release
+       build starts at the start of a session.
+     - Not yet run: the clean ``make signoff`` of both levels, whose record
+       gives the time by stage. ECO 1 trial 3 gives the ECO's own stages:
+       2,653 s for the stage, 370 s for finishing and 2,121 s for the
+       sign-off on 14 threads.
+   * - E4
+     - Hanging the 45 new flops on the nearest one or two leaf nets about
+       doubles those leaves' load and clocks every old sink there later: the
+       compare stage's flops, and perhaps a ring RAM or a gated engine leaf.
+       Route 8's worst func hold at FF is +3.6 ps, and a repair confined to
+       the new paths would leave those misses. A new tree buffer also fails
+       ``keep = clock_tree`` unless it is excepted.
+     - medium
+     - The new flops get one leaf buffer of their own on an ungated branch of
+       the core tree, listed under ``except`` with them. Hold repair covers
+       every endpoint of the mode, not only the new paths.
+     - ECO 1 trial 3: the hold report of the ECO stage before and after the
+       patch (func +3.6 ps at FF both times, the crossbar path of route 8),
+       ``make eco1-clock-moves`` on the sign-off's parasitics, and the clock
+       tree report on the ECO's database. The sign-off's frozen check allows
+       46 changes in the tree, the 45 flops and their leaf buffer.
+   * - E5
+     - A pass can end between a read of ``LANE_STATUS`` and a read of
+       ``FLAG_CAUSE``, so software can see a flag without its cause or a cause
+       without its flag. A single read in the cycle where a pass ends does not
+       show this.
+     - low
+     - The interface note states that a lane is flagged exactly when one of
+       its ``FLAG_CAUSE`` bits is set, so software reads both from
+       ``FLAG_CAUSE`` in one access.
+     - The interface note's register map, and ``test=scoring``, which reads
+       ``FLAG_CAUSE`` and ``LANE_STATUS`` between checks of the pass count and
+       compares each lane's flag with the OR of its bits.

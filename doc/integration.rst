@@ -664,6 +664,32 @@ and state their own figures, so the total is an estimate. The activity comes
 from a simulation without cell delays, so glitch power is not counted either.
 Leakage was 1.8 mW at that corner.
 
+Release 1.2: the flag cause register
+------------------------------------
+
+Release 1.2 adds the read-only register ``FLAG_CAUSE`` at 0x02C (Spree-LHM
+interface, section Register map) as a functional ECO on route 8's routed
+database. Nothing changes at the block's edge: no port, pin, clock, reset,
+interrupt or crossing is added, and a read of 0x02C, which ended with
+``apb_pslverr`` in releases 1.0 and 1.1, now returns the cause. Software that
+needs a flag and its cause together reads both from ``FLAG_CAUSE`` in one
+access, since a pass can end between a read of ``LANE_STATUS`` and one of
+``FLAG_CAUSE``.
+
+For the top the changes are these.
+
+- Scan chain 5 grows from 742 to 787 flops. The lane chains of 1,086 flops
+  still set the shift length.
+- The views are written from the ECO's database by the same ``make handoff``
+  and replace release 1.0.1's. The LEF abstract of ECO 1 trial 3 is route
+  8's, byte for byte, since no pin or blockage moved.
+- The worst func setup path at SS is new and inside the block, from the
+  read multiplexer through the patch into ``ack_rdata[4]`` (+5.7 ps in ECO 1
+  trial 3). Hold and the port budgets keep route 8's figures.
+
+Release 1.2 is not signed off yet: its clean ``make signoff`` of both levels
+and its release run have not been made (runs/eco-1.rst).
+
 Status
 ------
 

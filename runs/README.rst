@@ -258,3 +258,23 @@ run reaches the clock tree, global routing and detailed routing.
      - 0 (sign-off drc; 32,025 markers in rules that stock blocks break too)
      - 11,072 um2 of cells, 81,013 placed
      - route-8.rst
+   * - ECO 1 trials 1 and 2, the flag cause patch on route 8's database
+     - uncommitted; b627f75
+     - measured after the patch's route; both stopped in their repair round
+     - -3.8 (trial 1), +6.1 (trial 2), func SS after the patch
+     - -3.8; 0
+     - -1.6; -1.9 FF (func)
+     - 
+     - 0 router violations
+     - 212 and 227 cells added
+     - eco-1.rst
+   * - ECO 1 trial 3, the flag cause patch on route 8's database
+     - 72d0466; record 95439ff
+     - SIGNOFF PASS (29 passed) for ``spree_lhm_eco1``
+     - +5.7 (sign-off, func SS); shift +99.7
+     - 0
+     - +23.2 SS, +3.6 FF (sign-off, func); shift +6.9 FF
+     - 
+     - 0 (sign-off drc; 31,804 markers in rules that stock blocks break too)
+     - 11,105 um2 of cells, 81,246 placed (233 added)
+     - eco-1.rst

@@ -17,6 +17,17 @@ vertical bus on M7 fills the east column, M6 carries the crossbar and health
 logic across the north half, and the lane tiles lie along the south edge under
 their RAM pairs. runs/placed.png shows the placement with one colour per unit.
 
+## Releases
+
+A tag is not carried with main, so the releases are listed here.
+
+| Release | Commit (tag) | Configuration | Signed off by | What changed |
+|---|---|---|---|---|
+| 1.0 | f0cabce (v1.0) | `spree_lhm`, the requirements' outline | route 7: `make signoff` at 4b9938c, SIGNOFF PASS (28 passed); `signoff run --release` at fd5f6a6, 29 passed | first release |
+| 1.0.1 | 292684a (v1.0.1) | route 7's layout and a new hand-off | `make handoff` at 1ca1355 on route 7's database, every view check passing but the port buffer check (pending) | shift-mode timing models, port buffer check, proof of shift mode's false path to the scan flops' D pins |
+| 1.1 | 06b6f32 (v1.1) | `spree_lhm_compact` (compact 3) and `spree_lhm` (route 8) | compact 3 and route 8, each a clean `make signoff` with SIGNOFF PASS (28 passed); `signoff run --release` at 06b6f32, 29 passed, for both | the compact outline derivative, and release 1.0's outline rebuilt with the scripts both share |
+| 1.2 | not tagged | `spree_lhm_eco1`: `FLAG_CAUSE` as a functional ECO on route 8's database | not signed off: ECO 1 trial 3 (scripts of 72d0466) ends SIGNOFF PASS, 29 passed, but the clean `make signoff` of both levels and the release run have not been made | the flag cause register at 0x02C (section Functional ECO 1) |
+
 ## Status
 
 Release 1.0 is route 7, built once by `make signoff FLOW_THREADS=14
@@ -219,6 +230,58 @@ These flow changes are in scripts that release 1.0's outline runs too. The
 rule chosen was to sign off release 1.0's outline again with them rather than
 confine them to the derivative's settings: route 8 is that run.
 
+## Functional ECO 1 (release 1.2)
+
+Release 1.2 adds `FLAG_CAUSE`, a read-only register at 0x02C that holds, for
+each lane, which of the five flag conditions held at the end of the last
+scoring pass (specification, section Scoring; interface note, register map).
+It is a late change made as an ECO on release 1.0's routed database, as a
+block owner makes one after sign-off: `rtl/`, the released bench and the
+scripts that build release 1.0's database are unchanged, and `make` still
+rebuilds route 8. The RTL and bench changes are `eco/rtl.patch` and
+`eco/tb.patch`, which make applies to copies under `build/eco1/src`, and the
+level `spree_lhm_eco1` (signoff/spree_lhm_eco1.toml) signs off the patched
+copies against release 1.0's limits and outline.
+
+`eco/flag_cause.sh` puts the change on a copy of the frozen outline's
+`6_final.odb`: 211 cells mapped from `eco/flag_cause_cells.v`, 45 of them scan
+flops on a leaf buffer of their own, 15 fanout buffers, 5 repeaters and one
+hold cell, on free sites next to the logic they connect, with every start
+cell locked. The patch's nets and every signal net within 2 um of a new cell
+are routed again, then the flow's ECO rounds measure both modes and repair
+what misses, and the flow's finishing stage writes the GDS. The run record is
+runs/eco-1.rst.
+
+ECO 1 trial 3 (`make eco1-flow` and `eco1-finish` at 72d0466 on route 8's
+database, then `signoff run signoff/spree_lhm_eco1.toml --record`) ends
+**SIGNOFF PASS**, 29 passed, and runs/signoff.csv holds its figures for
+`spree_lhm_eco1`. Release 1.2 is not signed off: its rule is one `make
+signoff` from a clean checkout that signs off both levels (about 5.7 to 6.3
+hours from route 8's stage times) and a release run on `spree_lhm_eco1`,
+neither of which has been made.
+
+| Target | Goal | ECO 1 trial 3 | Source |
+|---|---|---|---|
+| Cells added, removed, moved | 233 to 278, 0, 0 | 233, 0, 0 (none resized) | sign-off frozen and goals |
+| Nets rerouted | 5,200 at most | 2,984 | sign-off frozen and goals |
+| Ports, pins, pin order, outline, placement, clock tree | unchanged but the listed cells | pass (46 changes allowed in the tree: 45 flops and their leaf buffer) | sign-off frozen |
+| Equivalence with the patched RTL's netlist, and with the RTL | proved | pass | sign-off equiv, rtl |
+| Bench and gate simulation of the patched bench | pass | 12 runs pass on the RTL and on both netlists | sign-off bench, gatesim |
+| Setup at SS, func and shift | met | met (func +5.7 ps, the read path through the patch into `ack_rdata[4]`; shift +99.7 ps) | sign-off timing |
+| Hold at SS and FF, both modes | met | met (func +23.2 ps at SS, +3.6 at FF; shift +23.7, +6.9) | sign-off timing |
+| Static IR drop | 3% or less | 2.38% (16.6 mV) | sign-off ir |
+| DRC, LVS | no error beyond a stock block's | pass; 0 DRC violations, 31,804 stock markers (not judged) | sign-off drc, lvs |
+| Outline | unchanged | die 240.0 x 122.0 um (29,281 um2) | sign-off size and goals |
+
+Our own checks pass on trial 3's database: clock trees (core 323.2 ps
+insertion, 46.1 ps skew at SS), the 127 registers whose clock moved and the
+45 new ones against hold at FF (25.16 ps and 8.14 ps at worst), Gray buses,
+SLVT (24.8%), the scan shift through all 16 chains (chain 5 now 787 flops),
+the four-state reset and the pass-through. The LEF abstract is route 8's,
+byte for byte. `make handoff` on it passes every view check: the func and
+shift models agree with the routed block within 0.4 ps at SS, TT and FF, and
+all 2,393 port buffers lie within 3.04 um of their pins.
+
 ## Using it
 
 The project needs the machine's tools: the `signoff` command (the project's
@@ -228,9 +291,13 @@ protocol models.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model self-checks, `signoff run --only lock,design,bench,coverage,mutants`, and for both outlines the flow through placement with its checks, the floorplan check (and its failure on a damaged copy and on the other outline's values), and `signoff run --early` on the placed database |
+| `make ci` | the test command: model self-checks, `signoff run --only lock,design,bench,coverage,mutants`, for `spree_lhm_eco1` the patched copies, the cause vectors against the model, `--only lock,design,bench` and `--early` on the patched RTL's netlist, and for both outlines the flow through placement with its checks, the floorplan check (and its failure on a damaged copy and on the other outline's values), and `signoff run --early` on the placed database |
 | `make check` | lock, design, bench, coverage and mutants by `signoff` |
-| `make signoff` | the whole flow from a clean checkout to GDS, the ECO stage and its further rounds included, then the full `signoff run` and our own checks; prints its run time; `SIGNOFF_ARGS=--record` writes the figures to runs/signoff.csv |
+| `make signoff` | the whole flow from a clean checkout to GDS, the ECO stage and its further rounds included, then the full `signoff run` and our own checks; on release 1.0's outline also the functional ECO's chain beside it (`make eco1-signoff`: its build, sign-off, own checks and hand-off views); prints its run time; `SIGNOFF_ARGS=--record` writes the figures to runs/signoff.csv |
+| `make eco1-sources`, `eco1-synth`, `eco1-flow`, `eco1-finish` | release 1.2: the patched copies, their synthesis with release 1.0's settings, the ECO stage on a copy of release 1.0's final database, and its finishing, under `build/eco1` |
+| `make eco1-sim TEST=scoring`, `eco1-bench`, `eco1-check` | one run or all twelve of the patched bench on the patched RTL, and `signoff run --only lock,design,bench` on `spree_lhm_eco1` |
+| `make eco1-bench-released`, `eco1-bench-mutant` | the patched bench on release 1.0's RTL and on a one-line mutant of the patch (`ECO1_MUTANT_NAME=swap` or `late`); each must fail on a `FLAG_CAUSE` check |
+| `make eco1-clock-moves`, `eco1-abstract`, `eco1-vectors` | in the ECO's build (`BUILD=build/eco1`): hold at FF of every register whose clock arrival moved and of the new ones; the LEF abstract against release 1.0's; the cause vectors against the model |
 | `make sim TEST=lock` | one bench run, local Verilator build |
 | `make model` | both Murphi models (outside CI, about three minutes) |
 | `make flow-place`, `flow-cts`, `flow-grt`, `flow-route`, `flow-eco`, `flow-eco-round`, `flow-finish` | the flow to each stage under `build/flow` (`build/compact/flow` with `OUTLINE=compact`); a stage reruns only when the content of its inputs changes |
