@@ -56,18 +56,27 @@ eco1-check: eco1-sources
 
 # SYNTHESIS OF THE PATCHED RTL
 # Release 1.0's synthesis settings (flow/config.mk and flow.mk's command line) on the patched copy. Its netlist is
-# files.synth of spree_lhm_eco1, which equivalence compares the ECO's final netlist with.
-ECO1_SYNTH_INPUTS = $(ECO1_SRC)/rtl.hash flow/config.mk constraints/func.sdc $(FLOW_STAMPS)/settings.txt
+# files.synth of spree_lhm_eco1, which equivalence compares the ECO's final netlist with. The scan swap follows as
+# in the flow, and its netlist (1_synth_scan.v) is what CI holds to the constraints, whose shift mode names the
+# scan flops.
+ECO1_SYNTH_RESULTS = $(ECO1_SYNTH)/results/asap7/spree_lhm/base
+ECO1_SYNTH_INPUTS = $(ECO1_SRC)/rtl.hash flow/config.mk constraints/func.sdc $(FLOW_STAMPS)/settings.txt flow/scan_swap.tcl \
+	eco/synth_netlist.tcl
 
 $(ECO1_SYNTH)/synth.hash: $(ECO1_SRC)/rtl.hash $(FLOW_STAMPS)/settings.txt FLOW_FORCE
 	@mkdir -p $(ECO1_SYNTH)
 	@hash=$$(cat $(ECO1_SYNTH_INPUTS) | sha256sum | cut -c1-16); \
-	if [ -f $@ ] && [ "$$(cat $@)" = "$$hash" ] && [ -f $(ECO1_SYNTH)/results/asap7/spree_lhm/base/1_2_yosys.v ]; then \
+	if [ -f $@ ] && [ "$$(cat $@)" = "$$hash" ] && [ -f $(ECO1_SYNTH_RESULTS)/1_synth_scan.v ]; then \
 	  echo "eco1 synth: inputs unchanged ($$hash)"; \
 	else \
 	  rm -f $@; start=$$(date +%s); \
-	  $(ORFS) WORK_HOME=$(ECO1_SYNTH) VERILOG_FILES='$(abspath $(ECO1_RTL))' do-yosys-canonicalize do-yosys \
-	    > $(ECO1_SYNTH)/synth.log 2>&1 && echo $$hash > $@ && \
+	  $(ORFS) WORK_HOME=$(ECO1_SYNTH) VERILOG_FILES='$(abspath $(ECO1_RTL))' do-yosys-canonicalize do-yosys do-1_synth \
+	    > $(ECO1_SYNTH)/synth.log 2>&1 && \
+	  cp $(ECO1_SYNTH_RESULTS)/1_synth.odb $(ECO1_SYNTH_RESULTS)/1_synth_plain.odb && \
+	  env SCAN_ODB=$(ECO1_SYNTH_RESULTS)/1_synth.odb $(FLOW_OPENROAD) -log $(ECO1_SYNTH)/scan_swap.log flow/scan_swap.tcl \
+	    >> $(ECO1_SYNTH)/synth.log 2>&1 && \
+	  env NETLIST_ODB=$(ECO1_SYNTH_RESULTS)/1_synth.odb NETLIST_OUT=$(ECO1_SYNTH_RESULTS)/1_synth_scan.v \
+	    $(FLOW_OPENROAD) eco/synth_netlist.tcl >> $(ECO1_SYNTH)/synth.log 2>&1 && echo $$hash > $@ && \
 	  echo "eco1 synth: $$(( $$(date +%s) - start )) s" || { tail -20 $(ECO1_SYNTH)/synth.log; exit 1; }; \
 	fi
 
@@ -167,7 +176,7 @@ eco1-abstract:
 # patched RTL's netlist.
 eco1-ci: eco1-sources eco1-synth eco1-vectors
 	signoff run $(ECO1_CONFIG) --only lock,design,bench -j $(THREADS) --out $(ECO1)/signoff/check
-	signoff run $(ECO1_CONFIG) --early $(ECO1_SYNTH)/results/asap7/spree_lhm/base/1_2_yosys.v --out $(ECO1)/signoff_early
+	signoff run $(ECO1_CONFIG) --early $(ECO1_SYNTH_RESULTS)/1_synth_scan.v --out $(ECO1)/signoff_early
 
 # Registers whose clock arrival at FF moved with the new leaf buffer, and the new ones, against their hold slack,
 # each database with its sign-off's FF parasitics. Run in the ECO's build after its sign-off.
