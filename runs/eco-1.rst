@@ -227,6 +227,16 @@ and the sign-off's parasitics and checked each (2,904 s, status 0; manifest of
 
 The local changes in the manifest are this record's documents, written while
 the views were built. TT agrees within 0.4 ps in func and 0.3 ps in shift.
+``make eco1-abstract`` then rebuilt release 1.0's abstract from the start
+database and found the two equal (``PASS: the abstract equals release 1.0's
+(19311 lines)``).
+
+``make handoff-check-damaged`` on these views ended with status 0: every
+damage failed its check as it should, the func model at ``pass_in[259]``,
+the shift model at ``scan_in[9]`` and without the ``scan_out[3]`` arc, the
+abstract, the SPEF in the netlist check and in the timing session, the shift
+SDC without its D-pin cut, the hand-off without the SS shift model, and the
+``fec_data[100]`` port buffer moved to 41.92 um from its pin.
 
 Not done
 --------
@@ -237,4 +247,7 @@ Not done
   unchanged, and its ECO, finishing and sign-off ran one after another by
   hand.
 - ``signoff run --release`` on ``spree_lhm_eco1``.
-- ``make handoff-check-damaged`` on the ECO's views.
+- Trial 3's bench and CI ran before two later fixes to the bench copy and the
+  CI target: the four-state reset bench is patched too (its copy made after
+  the sign-off, whose bench runs do not read it), and CI's early run takes
+  the netlist after the scan swap.
