@@ -24,12 +24,6 @@ ECO1_MUTANT_TO   = $(ECO1_MUTANT_$(ECO1_MUTANT_NAME)_TO)
 
 .PHONY: eco1-bench-released eco1-bench-mutant
 
-define eco1_verilate
-	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT --timescale 1ns/1fs -j $(THREADS) \
-	  --top-module spree_lhm_tb --Mdir $(1) -o Vspree_lhm_tb $(2) $(MACRO_MODELS) $(CELL_MODELS) $(ECO1_BENCH) \
-	  > $(1)/build.log
-endef
-
 # Each run must end in BENCH FAIL and report a failure on FLAG_CAUSE under its own name.
 define eco1_must_fail
 	@for run in $(2); do \

@@ -37,11 +37,16 @@ $(eval $(call eco1_copy,tb,$(BENCH) tb/reset_x_tb.v eco/tb.patch design.json eco
 eco1-sources: $(ECO1_SRC)/rtl.hash $(ECO1_SRC)/tb.hash
 
 # LOCAL SIMULATION OF THE PATCHED RTL AND BENCH
+# The patched bench on the RTL given, built into the folder given.
+define eco1_verilate
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT --timescale 1ns/1fs -j $(THREADS) \
+	  --top-module spree_lhm_tb --Mdir $(1) -o Vspree_lhm_tb $(2) $(MACRO_MODELS) $(CELL_MODELS) $(ECO1_BENCH) \
+	  > $(1)/build.log
+endef
+
 $(ECO1)/bench/Vspree_lhm_tb: $(ECO1_SRC)/rtl.hash $(ECO1_SRC)/tb.hash $(MACRO_MODELS) $(CELL_MODELS)
 	mkdir -p $(ECO1)/bench
-	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT --timescale 1ns/1fs -j $(THREADS) \
-	  --top-module spree_lhm_tb --Mdir $(ECO1)/bench -o Vspree_lhm_tb $(ECO1_RTL) $(MACRO_MODELS) $(CELL_MODELS) $(ECO1_BENCH) \
-	  > $(ECO1)/bench/build.log
+	$(call eco1_verilate,$(ECO1)/bench,$(ECO1_RTL))
 
 # One run: make eco1-sim TEST=scoring
 eco1-sim: $(ECO1)/bench/Vspree_lhm_tb
@@ -181,6 +186,8 @@ eco1-ci: eco1-sources eco1-synth eco1-vectors
 # Registers whose clock arrival at FF moved with the new leaf buffer, and the new ones, against their hold slack,
 # each database with its sign-off's FF parasitics. Run in the ECO's build after its sign-off.
 ARRIVALS = env PLATFORM_LIBS=$(FLOW_HOME)/platforms/asap7/lib/NLDM openroad -no_init -exit -threads 1 eco/clock_arrivals.tcl
+ARRIVALS_BEFORE = env ARRIVALS_ODB=$(ECO1_BASE)/6_final.odb ARRIVALS_SPEF=$(ECO1_BASE_SIGNOFF)/parasitics/FF.spef \
+	ARRIVALS_OUT=$(BUILD)/reports/arrivals_before.txt $(ARRIVALS) > $(BUILD)/reports/arrivals_before.log 2>&1
 
 eco1-clock-moves:
 	@mkdir -p $(BUILD)/reports
@@ -191,9 +198,6 @@ eco1-clock-moves:
 	wait $$before || { echo "FAIL: arrivals of release 1.0's database, see $(BUILD)/reports/arrivals_before.log"; exit 1; }
 	@python3 eco/clock_moves.py $(BUILD)/reports/arrivals_before.txt $(BUILD)/reports/arrivals_after.txt \
 	  | tee $(BUILD)/reports/clock_moves.txt; exit $${PIPESTATUS[0]}
-
-ARRIVALS_BEFORE = env ARRIVALS_ODB=$(ECO1_BASE)/6_final.odb ARRIVALS_SPEF=$(ECO1_BASE_SIGNOFF)/parasitics/FF.spef \
-	ARRIVALS_OUT=$(BUILD)/reports/arrivals_before.txt $(ARRIVALS) > $(BUILD)/reports/arrivals_before.log 2>&1
 
 # The comparison must fail when one register whose clock moved misses hold.
 eco1-clock-moves-damaged:

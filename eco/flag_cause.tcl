@@ -167,6 +167,21 @@ proc new_net {name} {
   return $net
 }
 
+array set prefix_of {flag_cause_health u_health flag_cause_read u_core_registers}
+
+# A new buffer takes the given loads off a net onto a net of its own.
+proc insert_buffer {master name source loads} {
+  set buffer [odb::dbInst_create $::block [master $master] $name]
+  set output [new_net ${name}_net]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$buffer findITerm A] connect $source
+  [$buffer findITerm Y] connect $output
+  return $buffer
+}
+
 set boundary(flag_cause_health,reset) [nearest_copy [$block findNet core_reset] $anchor(flag_cause_health)]
 set boundary(flag_cause_health,compare_valid_n) \
   [nearest_copy [pin_net [register u_health/compare_valid] QN] $anchor(flag_cause_health)]
@@ -238,8 +253,8 @@ set added {}
 set flops {}
 set inner [dict create]
 set count 0
-foreach {module prefix file} [list flag_cause_health u_health $::env(ECO_HEALTH_CELLS) \
-  flag_cause_read u_core_registers $::env(ECO_READ_CELLS)] {
+foreach {module file} [list flag_cause_health $::env(ECO_HEALTH_CELLS) flag_cause_read $::env(ECO_READ_CELLS)] {
+  set prefix $prefix_of($module)
   set handle [open $file]
   set entries [split [string trim [read $handle]] "\n"]
   close $handle
@@ -315,29 +330,23 @@ proc patch_loads {net} {
   return $loads
 }
 
+# The patch's inputs from the release's nets, by module and port
+set inputs [lsearch -all -inline -not -regexp [lsort [array names boundary]] {,(clk|flag_cause_n|rdata_next|error_next)}]
+
 # REPEATERS
 # A patch input whose source lies more than 50 um from its module's stage (the alive flags, from read control)
 # gets a buffer beside that source, so the source's own net gains one short load and the long wire has a driver.
 set repeaters {}
-foreach key [lsort [array names boundary]] {
-  if {[regexp {,(clk|flag_cause_n|rdata_next|error_next)} $key]} {
-    continue
-  }
+foreach key $inputs {
   set net $boundary($key)
   set source [driver $net]
   set module [lindex [split $key ,] 0]
   if {$source eq "" || [distance [center $source] $anchor($module)] <= 50 * $dbu} {
     continue
   }
-  set prefix [expr {$module eq "flag_cause_read" ? "u_core_registers" : "u_health"}]
-  set repeater [odb::dbInst_create $block [master BUFx4f_ASAP7_75t_L] $prefix/eco1_repeater_[llength $repeaters]]
-  set output [new_net $prefix/eco1_repeater_net_[llength $repeaters]]
-  foreach iterm [patch_loads $net] {
-    $iterm disconnect
-    $iterm connect $output
-  }
-  [$repeater findITerm A] connect $net
-  [$repeater findITerm Y] connect $output
+  set repeater [insert_buffer BUFx4f_ASAP7_75t_L $prefix_of($module)/eco1_repeater_[llength $repeaters] $net \
+    [patch_loads $net]]
+  set output [pin_net $repeater Y]
   dict set ::module_of [$repeater getName] $module
   dict set ::pinned [$repeater getName] [center $source]
   lappend added $repeater
@@ -351,17 +360,14 @@ foreach key [lsort [array names boundary]] {
 # FANOUT
 # Synthesis left the patch's enables, the reset and the scan enable with up to 45 loads on one pin. Loads of the
 # patch beyond 8 on one net go to new buffers, at most 16 loads each, so that no net of the release gains more
-# than a few loads.
-set buffer_master [master BUFx4f_ASAP7_75t_L]
+# than a few loads. The nets are taken in name order, since the database's object handles change from run to run.
 set buffers 0
-
-set fanout_nets [concat [dict values $inner] [list $scan_enable]]
-foreach key [array names boundary] {
-  if {![regexp {,(clk|flag_cause_n|rdata_next|error_next)} $key]} {
-    lappend fanout_nets $boundary($key)
-  }
+set fanout_nets [dict create [$scan_enable getName] $scan_enable]
+foreach net [concat [dict values $inner] [lmap key $inputs {set boundary($key)}]] {
+  dict set fanout_nets [$net getName] $net
 }
-foreach net [lsort -unique $fanout_nets] {
+foreach name [lsort [dict keys $fanout_nets]] {
+  set net [dict get $fanout_nets $name]
   set loads [patch_loads $net]
   if {[llength $loads] <= 8} {
     continue
@@ -369,20 +375,12 @@ foreach net [lsort -unique $fanout_nets] {
   set groups [expr {([llength $loads] + 15) / 16}]
   set size [expr {([llength $loads] + $groups - 1) / $groups}]
   for {set group 0} {$group < $groups} {incr group} {
-    set first_load [lindex $loads [expr {$group * $size}]]
-    set module [dict get $::module_of [[$first_load getInst] getName]]
-    set prefix [expr {$module eq "flag_cause_read" ? "u_core_registers" : "u_health"}]
-    set buffer [odb::dbInst_create $block $buffer_master $prefix/eco1_buffer_[incr buffers]]
-    set output [new_net $prefix/eco1_buffer_net_$buffers]
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $output
-    foreach iterm [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]] {
-      $iterm disconnect
-      $iterm connect $output
-    }
+    set group_loads [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+    set module [dict get $::module_of [[[lindex $group_loads 0] getInst] getName]]
+    set buffer [insert_buffer BUFx4f_ASAP7_75t_L $prefix_of($module)/eco1_buffer_[incr buffers] $net $group_loads]
     dict set ::module_of [$buffer getName] $module
     lappend added $buffer
-    dict set inner buffer,$buffers $output
+    dict set inner buffer,$buffers [pin_net $buffer Y]
   }
 }
 
@@ -476,7 +474,7 @@ foreach inst $flops {
 # The chain list holds each chain's ends and length, so the chains are walked back from their last flop: a flop's
 # scan input comes from the previous flop's QN, through hold buffers where shift needed them. The new flops join
 # the core chain whose neighbouring pair lies nearest them, between those two flops, in a nearest-neighbour order
-# from the first. Their scan enable is the nearest scan flop's.
+# from the first.
 proc scan_source {flop} {
   set net [pin_net $flop SI]
   while {1} {
@@ -552,14 +550,10 @@ while {[llength $left] > 0} {
 }
 
 # The chain enters the new leaf's flops from an old leaf through one hold cell, since shift hold between
-# neighbours on different leaves had no margin in the first trial (-1.9 ps at FF).
-set scan_net [pin_net $next SI]
+# neighbours on different leaves had no margin in trial 2 (-1.9 ps at FF).
+set hold_cell [insert_buffer HB1xp67_ASAP7_75t_R u_health/eco1_scan_hold [pin_net $next SI] [list [$next findITerm SI]]]
+set scan_net [pin_net $hold_cell Y]
 [$next findITerm SI] disconnect
-set hold_cell [odb::dbInst_create $block [master HB1xp67_ASAP7_75t_R] u_health/eco1_scan_hold]
-set held [new_net u_health/eco1_scan_hold_net]
-[$hold_cell findITerm A] connect $scan_net
-[$hold_cell findITerm Y] connect $held
-set scan_net $held
 foreach inst $order {
   [$inst findITerm SI] connect $scan_net
   set scan_net [pin_net $inst QN]

@@ -77,6 +77,13 @@ Trial 3 drives each alive flag through a repeater placed beside its flop and
 enters the new flops through one ``HB1xp67`` hold cell. Its patch needed no
 repair round, so the flow's ECO rounds measured it clean and passed it on.
 
+After the record, the stage's fanout buffering takes its nets in name order.
+Trial 3 took them in the order of the database's object handles, which change
+from run to run, so its buffer numbers could not be repeated. Two patch
+sessions of the changed script gave the same database, and its cells stand
+where trial 3's stood, with only the numbers of some fanout buffers and the
+names of new nets differing.
+
 Placement and clock
 -------------------
 
