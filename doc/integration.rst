@@ -395,6 +395,7 @@ controller, and Spree-LHM interface, section Requests that meet):
   either order.
 - It acknowledges a request with one ``fov_ack`` pulse. A second pulse for the
   same request, or one with no request outstanding, is ignored and reported.
+- It changes its epoch and map only to commit a request of the block.
 - It accepts any epoch other than its current one. The block counts epochs up
   from the last one it requested and skips the current one, so a request need
   not carry the current epoch plus one.

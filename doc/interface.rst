@@ -190,7 +190,8 @@ Failover sideband
 -----------------
 
 The far end must accept a request whose epoch is any epoch other than its
-current one. After a reset of the whole block it must not commit a request that
+current one. It changes its epoch and map only to commit a request of the
+block. After a reset of the whole block it must not commit a request that
 it received before that reset. The block no longer knows which epochs it
 withdrew, so its next request can carry one of them with another map. The
 specification defines a reset of the whole block in section Minimum reset
@@ -204,7 +205,15 @@ Every access takes at least five ``apb_clk`` cycles, because it is carried out
 in the core domain. ``apb_pready`` stays low until the core has answered. An
 access ends with ``apb_pslverr`` = 1 and read data 0 when the address is not in
 the map below, when the core is in reset as it starts, or when the core enters
-reset before it answers. A write that ends with an error changes nothing.
+reset before it answers. A write that ends with an error changes nothing,
+except a write in flight when ``core_rst_n`` falls, which may have been
+performed (a forced failover may then have sent a request).
+
+The core counts as in reset from the fall of ``core_rst_n`` until its
+functional reset ends, 34 core cycles after the pin rises. An access whose
+access phase starts within three ``apb_clk`` cycles of either end may end
+either way. An access that starts while ``apb_rst_n`` is low waits, with
+``apb_pready`` low, and is carried out after the apb reset ends.
 
 Register map
 ------------
@@ -231,14 +240,17 @@ core reset; an apb reset changes no register.
      - ``CTRL``
      - RW
      - 0x3
-     - [0] failover enable, [1] scoring enable
+     - [0] failover enable, [1] scoring enable, sampled when a tick's records
+       are written, so a pass under way completes
    * - 0x008
      - ``COMMAND``
      - WO
      - 0
      - writes of 1 start an action, reads return 0: [0] cancel the outstanding
        failover request, [1] realign every lane, [2] force a failover of the lane
-       in [6:4]
+       in [6:4]. Bits written together act in the same core cycle. A force is
+       ignored when a request is outstanding, even if the same write cancels
+       it. A realign and a force both act
    * - 0x00C
      - ``FOV_TIMEOUT``
      - RW
@@ -259,7 +271,8 @@ core reset; an apb reset changes no register.
      - RO
      -
      - [4:0] locked, [9:5] alive, [14:10] in the group, [19:15] flagged,
-       [20] output enabled
+       [20] output enabled (``fec_valid`` of the last row read, held while no
+       row is read)
    * - 0x01C
      - ``MAP_STATUS``
      - RO
@@ -272,7 +285,7 @@ core reset; an apb reset changes no register.
      - ``PENDING_MAP``
      - RO
      -
-     - [11:0] map of the last request
+     - [11:0] map of the last request, 0 after a core reset
    * - 0x024
      - ``EVENT_COUNTS``
      - RO
@@ -320,8 +333,9 @@ core reset; an apb reset changes no register.
    * - 0x040 + 4N
      - ``LANE_ERRORS_N``
      - RO
-     - 0
-     - [15:0] lane N's error counter as seen by the core
+     -
+     - [15:0] lane N's error counter as seen by the core; only a lane reset
+       clears it
    * - 0x060 + 4N
      - ``LANE_SCORE_N``
      - RO
@@ -426,6 +440,10 @@ controller.
        stay high until the acknowledge arrives, which ends the request, and
        ``MAP_STATUS`` bit 22 then reads 1. If ``FOV_TIMEOUT`` expires first,
        the request ends and ``IRQ_STATUS`` bit 5 is set.
+   * - An acknowledge in the cycle in which ``FOV_TIMEOUT`` expires after the
+       commit
+     - The request ends as acknowledged, with no ``IRQ_STATUS`` bit 5 or 10,
+       and ``MAP_STATUS`` bits 22 and 23 both read 1.
    * - The acknowledge arrives before the commit marker
      - ``MAP_STATUS`` bit 22 reads 1 while bit 21 stays high. The commit ends
        the request.

@@ -242,7 +242,8 @@ Leaving the group
 - Software can request a realign through the command register.
 
 Each realign is counted and raises the realign interrupt. A mapped lane that
-overflows also raises the overflow interrupt.
+overflows also raises the overflow interrupt. Forming the group and taking the
+first map after a core reset are neither counted nor reported.
 
 Marker check
 ~~~~~~~~~~~~
@@ -294,7 +295,9 @@ On each marker row:
   after a core reset. The crossbar then waits for a marker row on which at least
   three lanes of the far end's map from ``fov_far_map`` show the epoch
   ``fov_far_epoch``, and takes that epoch and map from that row on. A resync is
-  counted, raises the resync interrupt and withdraws any pending request.
+  counted, raises the resync interrupt and withdraws any pending request. The
+  resync completes on a later marker row, never on the row that found the map
+  unknown, so the output stays invalid for at least one marker period.
 - A marker row that decides none of these keeps the tables but holds the
   output invalid from that row on, until a marker row commits, keeps or
   completes a resync. Such a row only occurs while the far end's epoch is in
@@ -431,13 +434,16 @@ The controller runs on ``core_clk`` and drives the ``fov_`` request.
 - The crossbar is armed with the same epoch and map in the same cycle, so a
   marker that overtakes the acknowledge still commits.
 - ``fov_req_valid`` stays high, with epoch and map unchanged, until both the
-  commit and the acknowledge have been seen, in either order.
+  commit and the acknowledge have been seen, in either order, or until a
+  timeout, cancel or resync ends it as below.
 - The timeout ``FOV_TIMEOUT`` counts core cycles from the request. If it expires
   before the commit, the timeout interrupt is raised and the request stays
   armed and asserted, because the far end may still move the lane. Only a
-  commit, a resync or a cancel from software ends it. If it expires after the
-  commit but before the acknowledge, the request ends and the missing
-  acknowledge is reported.
+  commit, a resync or a cancel from software ends it. A commit that then finds
+  the acknowledge still missing ends the request and sets ``IRQ_STATUS`` bit 5.
+  A later acknowledge is reported as bit 10. If it expires after the commit but
+  before the acknowledge, the request ends and the missing acknowledge is
+  reported.
 - A cancel withdraws the request and disarms the crossbar. If the far end commits
   the cancelled map later, the crossbar sees an unknown epoch and resyncs from
   ``fov_far_``.
@@ -566,7 +572,8 @@ What a reset of one domain does
 - ``apb_rst_n``: ``apb_up`` falls. The core clears its copy of the request
   toggle and ignores it while the flag is low, so no access is taken twice or
   taken from cleared data. The core keeps its configuration. The FIFO's write
-  pointer returns to 0 and the core's read side empties itself to match. The
+  pointer returns to 0 and the core's read side empties itself to match. Every
+  beat in the FIFO is dropped, whole packets too. The
   core drops a packet cut by the apb reset without a framing error, and the
   next beat starts a packet.
   ``telem_tready`` is 0 and ``irq`` is 0 while the apb domain is in reset.
