@@ -24,21 +24,6 @@ foreach port [get_ports *] {
     puts "UNLOADED [get_full_name $port]"
   }
 }
-# OpenSTA passes no edge through a clock gate whose enable is held at 1, so in shift the registers behind the
-# health engines' gate read as unconstrained. They are listed, and the log check skips them in that mode only.
-if {$::env(CHECK_MODE) eq "shift"} {
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]]} {
-      continue
-    }
-    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
-      if {[[$iterm getMTerm] getName] eq "CLK"} {
-        puts "GATED [string map {\\ {}} [[$iterm getInst] getName]]"
-      }
-    }
-  }
-}
-
 puts "BEGIN SETUP"
 check_setup -verbose
 puts "END SETUP"

@@ -19,13 +19,10 @@ for path in sys.argv[1:]:
     judge("END CHECKS" in lines, f"{path}: every check ran")
     section = None
     unloaded = set()
-    gated = set()
     listing = None
     for line in lines:
         if line.startswith("UNLOADED "):
             unloaded.add(line.split()[1])
-        if line.startswith("GATED "):
-            gated.add(line.split()[1])
         if line in ("BEGIN SDC", "BEGIN SETUP"):
             section = line.split()[1]
             continue
@@ -39,13 +36,13 @@ for path in sys.argv[1:]:
             heading = re.match(r"Warning: There (?:are|is) \d+ (.*)\.", line)
             if heading:
                 listing = heading.group(1)
-                judge(listing.startswith(("input ports missing", "unconstrained endpoints")), f"{path}: check_setup: {line}")
+                judge(listing.startswith("input ports missing"), f"{path}: check_setup: {line}")
             elif listing and line.startswith("  "):
                 name = line.strip()
-                if "input ports missing" in listing:
+                if listing.startswith("input ports missing"):
                     judge(name in unloaded, f"{path}: {name} has an input delay or drives nothing")
                 else:
-                    judge(name.rsplit("/", 1)[0] in gated, f"{path}: {name} is behind a held clock gate")
+                    judge(False, f"{path}: {listing}: {name}")
             elif line.strip():
                 judge(False, f"{path}: check_setup: {line}")
         check = re.match(r"CHECK (.*) (-?\d+)$", line)

@@ -50,7 +50,10 @@ foreach net [$block getNets] {
 }
 
 # CONSTRAINTS
-read_sdc $project_root/constraints/func.sdc
+set report_mode [expr {[info exists report_mode] ? $report_mode : "func"}]
+set report_sdc [expr {[info exists ::env(REPORT_SDC)] ? $::env(REPORT_SDC) : "$project_root/constraints/$report_mode.sdc"}]
+read_sdc $report_sdc
+puts "sdc       $report_sdc"
 if {$clock_tree_built} {
   set_propagated_clock [all_clocks]
 }

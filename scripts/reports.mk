@@ -9,7 +9,8 @@ REPORT_OPENROAD = openroad -no_init -exit -threads 1
 REPORT_ENV = env FLOW_HOME=$(FLOW_HOME) REPORT_ODB=$(abspath $(REPORT_ODB)) REPORT_SCRATCH=$(abspath $(REPORTS_DIR)) \
 	REPORT_SPEF_SLOW='$(REPORT_SPEF_SLOW)' REPORT_SPEF_FAST='$(REPORT_SPEF_FAST)'
 
-.PHONY: reports report-gray report-clock-tree report-cells report-worst-setup reports-damaged
+.PHONY: reports report-gray report-clock-tree report-cells report-worst-setup report-shift-gated report-shift-gated-damaged \
+	reports-damaged
 
 reports: report-gray report-clock-tree report-cells
 
@@ -34,6 +35,21 @@ report-worst-setup:
 	@mkdir -p $(REPORTS_DIR)
 	@$(REPORT_ENV) REPORT_CORNER=slow $(REPORT_OPENROAD) scripts/worst_setup.tcl > $(REPORTS_DIR)/worst_setup.txt 2>&1; \
 	status=$$?; grep -A10 '^rank' $(REPORTS_DIR)/worst_setup.txt; exit $$status
+
+# Shift setup and hold into and out of every register behind the engines' clock gate, at SS and FF.
+report-shift-gated:
+	$(call report_corners,shift_gated)
+
+# With scan_en held at its port (flow.mk's damaged copy) the registers behind the gate lose their clock, and the
+# report must fail on that.
+report-shift-gated-damaged:
+	@mkdir -p $(REPORT_DAMAGED)
+	$(call shift_sdc_damaged,$(REPORT_DAMAGED)/shift.sdc)
+	@if $(REPORT_ENV) REPORT_SDC=$(abspath $(REPORT_DAMAGED))/shift.sdc REPORT_CORNER=fast $(REPORT_OPENROAD) \
+	  scripts/shift_gated.tcl > $(REPORT_DAMAGED)/shift_gated.txt 2>&1; then \
+	  echo "damage shift: shift_gated passed with scan_en held at its port"; exit 1; fi
+	@grep -E '^problem: .* gated registers have no clock' $(REPORT_DAMAGED)/shift_gated.txt \
+	  && echo "damage shift: shift_gated fails as it should"
 
 report-cells:
 	@mkdir -p $(REPORTS_DIR)

@@ -8,9 +8,13 @@ set_propagated_clock [all_clocks]
 
 # MODE
 # Scan shift holds both controls high, so every clock mux passes scan_clk and every clock gate is open.
-# The functional clock pins rest low, as the muxes deselect them.
+# The functional clock pins rest low, as the muxes deselect them. scan_en is held at the scan flops' SE pins
+# rather than at its port: the timer passes no clock through a clock gate whose test enable is held at 1, which
+# would leave the registers behind the health engines' gate unclocked. The gate's test enable is timed instead,
+# from scan_en as a data input.
+set scan_flops [get_cells -filter "ref_name =~ SDFH*" *]
 set_case_analysis 1 [get_ports scan_mode]
-set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
 foreach port {core_clk rx_clk_0 rx_clk_1 rx_clk_2 rx_clk_3 rx_clk_4 apb_clk} {
   set_case_analysis 0 [get_ports $port]
 }
@@ -35,7 +39,7 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x64]
 set late $clock_arrival(scan_clk,late)
 set early $clock_arrival(scan_clk,early)
 set data_inputs [get_ports {rx_data_* rx_valid_* fov_ack fov_far_* pass_in* apb_psel apb_penable apb_pwrite apb_paddr*
-  apb_pwdata* telem_tdata* telem_tvalid telem_tlast scan_in*}]
+  apb_pwdata* telem_tdata* telem_tvalid telem_tlast scan_in* scan_en}]
 set_input_delay -clock scan_clk -max [expr {4000 + $late}] $data_inputs
 set_input_delay -clock scan_clk -min $early $data_inputs
 
@@ -52,7 +56,6 @@ set_max_delay 500 -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
 
 # SCAN FLOP DATA INPUTS
-set scan_flops [get_cells -filter "ref_name =~ SDFH*" *]
 # scan_en is 1 in shift, and a scan flop's next state is (SE ? SI : D), so its D input captures nothing. The D pins'
 # checks are cut, setup and hold, so that the functional paths between the trees and from the data ports, which
 # no shift cycle uses, are not timed against scan_clk. The SI paths, the ports' own budgets into SI and out of the
