@@ -1,6 +1,7 @@
 SHELL := /bin/bash
 
-# OUTLINE=compact builds the compact derivative (release 1.1) into build/compact; release 1.0 is the frozen outline.
+# OUTLINE=compact builds the compact derivative (release 1.1) into build/compact. On the frozen outline, build/ holds
+# release 1.0's sources and build/eco1 release 1.2 (eco/eco.mk).
 OUTLINE ?= frozen
 OUTLINES := frozen compact
 ifeq ($(filter $(OUTLINE),$(OUTLINES)),)
@@ -18,7 +19,7 @@ THREADS ?= 4
 SIGNOFF_THREADS ?= 8
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv (the release run)
 SIGNOFF_ARGS ?=
-LAYOUT_CHECKS = report-gray report-clock-tree report-cells report-worst-setup scan-sim xcheck pass-check
+LAYOUT_CHECKS = report-gray report-clock-tree report-shift-gated report-cells report-worst-setup scan-sim xcheck pass-check
 OWN_CHECKS = $(LAYOUT_CHECKS) handoff
 
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -48,8 +49,9 @@ bench: $(BUILD)/sim/Vspree_lhm_tb
 	for run in $(RUNS); do $(BUILD)/sim/Vspree_lhm_tb +test=$$run +period_ns=0.941 | grep -E '^BENCH (PASS|FAIL)' | tail -1 | sed "s/^/$$run: /"; done
 
 # CONTINUOUS INTEGRATION
-# Both outlines are placed and held to their floorplan, each in a make of its own.
-ci: model-test check eco1-ci $(OUTLINES:%=ci-flow-%)
+# Release 1.2 in the frozen outline and release 1.1 in the compact one are placed and held to their floorplan, each
+# in a make of its own.
+ci: model-test check eco1-ci ci-flow-compact
 
 ci-flow-%:
 	+$(MAKE) --no-print-directory ci-flow OUTLINE=$*
@@ -61,34 +63,18 @@ model-test:
 check:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/check
 
-# A full rebuild to GDS, the ECO stage included, then the sign-off command and the project's own reports.
-# Every part runs even when an earlier one fails; the target fails if any did. On release 1.0's outline the
-# functional ECO of release 1.2 (eco/eco.mk) is built, signed off and checked beside release 1.0's sign-off and
-# checks, and only its hand-off views are built, since they replace release 1.0's. The sign-off runs take turns
-# at the run record.
+# A full rebuild to GDS, then the sign-off command and the project's own reports. Every part runs even when an
+# earlier one fails; the target fails if any did. On the frozen outline it builds and signs off release 1.2.
 ifeq ($(OUTLINE),frozen)
-SIGNOFF_CHECKS = $(LAYOUT_CHECKS)
-SIGNOFF_ECO = eco1-signoff
+signoff: eco1-signoff
 else
-SIGNOFF_CHECKS = $(OWN_CHECKS)
-SIGNOFF_ECO =
-endif
-
 signoff:
 	@start=$$(date +%s); status=0; \
 	$(MAKE) --no-print-directory flow-finish || exit 1; \
-	if [ -n "$(SIGNOFF_ECO)" ]; then \
-	  $(MAKE) --no-print-directory $(SIGNOFF_ECO) SIGNOFF_START=$$start > $(BUILD)/$(SIGNOFF_ECO).log 2>&1 & eco=$$!; \
-	fi; \
-	flock $(BUILD)/signoff.lock signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/full \
-	  || status=1; \
-	for check in $(SIGNOFF_CHECKS); do $(MAKE) --no-print-directory $$check || { echo "FAILED: $$check"; status=1; }; done; \
-	echo "make signoff: $(SIGNOFF_CONFIG) and its checks after $$(( $$(date +%s) - start )) s, status $$status"; \
-	if [ -n "$(SIGNOFF_ECO)" ]; then \
-	  wait $$eco || { echo "FAILED: $(SIGNOFF_ECO), see $(BUILD)/$(SIGNOFF_ECO).log"; status=1; }; \
-	  grep -E '^(SIGNOFF|FAILED|make |eco1 )' $(BUILD)/$(SIGNOFF_ECO).log; \
-	fi; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/full || status=1; \
+	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || { echo "FAILED: $$check"; status=1; }; done; \
 	echo "make signoff: $$(( $$(date +%s) - start )) s, status $$status"; exit $$status
+endif
 
 clean:
 	rm -rf $(BUILD)/sim $(BUILD)/signoff

@@ -10,14 +10,17 @@ FLOW_CHECKS  := $(FLOW_BUILD)/checks
 # DFFHQx4 has no scan twin; SDF and ICG cells come in by the scan swap and the RTL only.
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
+# The RTL is release 1.0's unless the make names the patched copies of release 1.2 (eco/eco.mk).
+FLOW_RTL ?= $(sort $(wildcard rtl/*.v))
+
 ORFS = env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_BUILD) NUM_CORES=$(FLOW_THREADS) OUTLINE=$(OUTLINE) \
-	DONT_USE_CELLS='$(FLOW_DONT_USE)'
+	DONT_USE_CELLS='$(FLOW_DONT_USE)' VERILOG_FILES='$(abspath $(FLOW_RTL))'
 
 FLOW_OPENROAD = openroad -no_init -threads $(FLOW_THREADS) -exit
 
 # STAGE INPUTS
-FLOW_SYNTH_INPUTS     = $(FLOW_STAMPS)/settings.txt $(sort $(wildcard rtl/*.v)) constraints/func.sdc flow/config.mk \
+FLOW_SYNTH_INPUTS     = $(FLOW_STAMPS)/settings.txt $(FLOW_RTL) constraints/func.sdc flow/config.mk \
 	flow/scan_swap.tcl
 FLOW_OUTLINE          = flow/outline_$(OUTLINE).mk
 FLOW_FLOORPLAN_INPUTS = $(FLOW_STAMPS)/synth.hash $(FLOW_OUTLINE) flow/plan.tcl flow/pins.tcl flow/macros.tcl \
@@ -94,7 +97,7 @@ $(eval $(call flow_stage,eco,$(FLOW_ECO_INPUTS),$(FLOW_RESULTS)/5_route.odb,do-5
 $(eval $(call flow_stage,eco_round,$(FLOW_ECO_ROUND_INPUTS),$(FLOW_BUILD)/reports/eco_round.txt,do-5_route.sdc,$(FLOW_ECO_ROUND_RUN)))
 $(eval $(call flow_stage,finish,$(FLOW_FINISH_INPUTS),$(FLOW_RESULTS)/6_final.gds,do-finish do-gds))
 
-.PHONY: FLOW_FORCE flow-synth flow-floorplan flow-place flow-cts flow-grt flow-route flow-eco flow-eco-round flow-finish flow-units flow-check check-floorplan \
+.PHONY: FLOW_FORCE flow-synth flow-floorplan flow-place flow-cts flow-grt flow-route flow-eco flow-eco-round flow-finish flow-units flow-check flow-check-damaged check-floorplan \
 	check-floorplan-damaged check-floorplan-other ci-flow
 FLOW_FORCE:
 
@@ -128,6 +131,24 @@ flow-check: flow-place
 	  $(FLOW_OPENROAD) -log $(FLOW_CHECKS)/shift.log flow/checks.tcl > /dev/null
 	python3 flow/log_check.py $(FLOW_CHECKS)/func.log $(FLOW_CHECKS)/shift.log
 
+# A copy of the shift constraints that holds scan_en at its port, and so the engines' clock gate's test enable, must
+# fail the check on the registers behind the gate, which the timer then leaves unclocked.
+define shift_sdc_damaged
+	sed 's/^set_case_analysis 1 \[get_pins .*"lib_pin_name == SE"\]$$/set_case_analysis 1 [get_ports scan_en]/' \
+	  constraints/shift.sdc > $(1)
+	@test "$$(diff constraints/shift.sdc $(1) | grep -c '^>')" = 1 || { echo "$(1): no SE line replaced"; exit 1; }
+endef
+
+flow-check-damaged: flow-place
+	@mkdir -p $(FLOW_CHECKS)/damaged
+	$(call shift_sdc_damaged,$(FLOW_CHECKS)/damaged/shift.sdc)
+	$(FLOW_CHECK_ENV) CHECK_SDC=$(FLOW_CHECKS)/damaged/shift.sdc CHECK_MODE=shift \
+	  $(FLOW_OPENROAD) -log $(FLOW_CHECKS)/damaged/shift.log flow/checks.tcl > /dev/null
+	! python3 flow/log_check.py $(FLOW_CHECKS)/damaged/shift.log > $(FLOW_CHECKS)/damaged/check.txt
+	@grep -qE 'FAIL: .*unconstrained endpoints: u_health/' $(FLOW_CHECKS)/damaged/check.txt \
+	  || { echo "damaged shift constraints: no unconstrained engine register"; tail -5 $(FLOW_CHECKS)/damaged/check.txt; exit 1; }
+	@echo "damaged shift constraints: $$(grep -c 'FAIL: .*unconstrained endpoints' $(FLOW_CHECKS)/damaged/check.txt) unconstrained endpoints fail"
+
 check-floorplan: flow-place
 	$(FLOORPLAN_CHECK_ENV) openroad -no_init -exit scripts/check_floorplan.tcl
 
@@ -154,7 +175,7 @@ check-floorplan-other: flow-place
 	  cat $(FLOW_BUILD)/damaged/check_other.txt; exit 1; }; done
 	@grep '^FAIL' $(FLOW_BUILD)/damaged/check_other.txt
 
-ci-flow: flow-check check-floorplan check-floorplan-damaged check-floorplan-other
+ci-flow: flow-check flow-check-damaged check-floorplan check-floorplan-damaged check-floorplan-other
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_PLACED) --out $(BUILD)/signoff_early
 
 # LAYOUT PICTURE
