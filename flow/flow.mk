@@ -131,12 +131,14 @@ flow-check: flow-place
 	  $(FLOW_OPENROAD) -log $(FLOW_CHECKS)/shift.log flow/checks.tcl > /dev/null
 	python3 flow/log_check.py $(FLOW_CHECKS)/func.log $(FLOW_CHECKS)/shift.log
 
-# A copy of the shift constraints that holds scan_en at its port, and so the engines' clock gate's test enable, must
-# fail the check on the registers behind the gate, which the timer then leaves unclocked.
+# A copy of the shift constraints without the engines' gated clock and with scan_en held at its port, and so at
+# the gate's test enable, must fail the check on the registers behind the gate, which the timer leaves unclocked.
 define shift_sdc_damaged
-	sed 's/^set_case_analysis 1 \[get_pins .*"lib_pin_name == SE"\]$$/set_case_analysis 1 [get_ports scan_en]/' \
+	sed -e '/scan_clk_engines/d' -e '/^  \[get_pins -of_objects $$engine_gate/d' \
+	  -e 's/^set_case_analysis 1 \[get_pins .*"lib_pin_name == SE"\]$$/set_case_analysis 1 [get_ports scan_en]/' \
 	  constraints/shift.sdc > $(1)
 	@test "$$(diff constraints/shift.sdc $(1) | grep -c '^>')" = 1 || { echo "$(1): no SE line replaced"; exit 1; }
+	@! grep -q 'create_generated_clock\|scan_clk_engines' $(1) || { echo "$(1): the gated clock is still there"; exit 1; }
 endef
 
 flow-check-damaged: flow-place

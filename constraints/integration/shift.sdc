@@ -3,9 +3,6 @@ create_clock -name scan_clk -period 10000 [get_ports scan_clk]
 set_clock_uncertainty -setup 150 [get_clocks scan_clk]
 set_clock_uncertainty -hold 8 [get_clocks scan_clk]
 
-# The block is routed, so its tree is propagated from the clock pin.
-set_propagated_clock [all_clocks]
-
 # MODE
 # Scan shift holds both controls high, so every clock mux passes scan_clk and every clock gate is open.
 # The functional clock pins rest low, as the muxes deselect them. scan_en is held at the scan flops' SE pins
@@ -18,6 +15,19 @@ set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "lib_pin_name == S
 foreach port {core_clk rx_clk_0 rx_clk_1 rx_clk_2 rx_clk_3 rx_clk_4 apb_clk} {
   set_case_analysis 0 [get_ports $port]
 }
+
+# GATED CLOCK
+# The 1,000 registers behind the engines' gate get a clock of their own, scan_clk through the open gate with its
+# full latency. Left on scan_clk, they would move the register nearest the mean arrival of scan_clk, which the
+# port budgets count from, from a lane tree to the late gated tree.
+set engine_gate [get_cells -filter "ref_name =~ ICG*" *]
+create_generated_clock -name scan_clk_engines -combinational -source [get_ports scan_clk] \
+  [get_pins -of_objects $engine_gate -filter "lib_pin_name == GCLK"]
+set_clock_uncertainty -setup 150 [get_clocks scan_clk_engines]
+set_clock_uncertainty -hold 8 [get_clocks scan_clk_engines]
+
+# The block is routed, so its trees are propagated from the clock pin.
+set_propagated_clock [all_clocks]
 
 # LOADS
 set_load 4 [all_outputs]
