@@ -496,12 +496,14 @@ floorplan, flow and run records at hand. No requirement was relaxed, and release
 Functional ECO 1: the flag cause register
 -----------------------------------------
 
-Release 1.2 adds ``FLAG_CAUSE`` to the signed-off block as an ECO on release
-1.0's routed database, with the frozen RTL, bench and build scripts left as
-they are. Its plan had a review of its own against the requirements, the
-release as signed off (RTL, bench, ECO stage and run records) and the budgets,
-worked through normal operation, mode changes and resets. No requirement was
-relaxed.
+Release 1.2 adds ``FLAG_CAUSE`` to the signed-off block. It was planned as an
+ECO on release 1.0's routed database, with the frozen RTL, bench and build
+scripts left as they are. Its plan had a review of its own against the
+requirements, the release as signed off (RTL, bench, ECO stage and run
+records) and the budgets, worked through normal operation, mode changes and
+resets. No requirement was relaxed. Release 1.2 has since been laid out
+afresh with the mends of the next section (route 9), so E2 to E4 describe the
+ECO stage of ECO 1 trial 3, which is no longer built.
 
 .. list-table::
    :header-rows: 1
@@ -557,10 +559,11 @@ relaxed.
        runs beside release 1.0's sign-off and checks. The budget, about 5.7
        to 6.3 hours from route 8's stage times, is stated, and the release
        build starts at the start of a session.
-     - Not yet run: the clean ``make signoff`` of both levels, whose record
-       gives the time by stage. ECO 1 trial 3 gives the ECO's own stages:
-       2,653 s for the stage, 370 s for finishing and 2,121 s for the
-       sign-off on 14 threads.
+     - Superseded: ``make signoff`` on the frozen outline now builds and signs
+       off release 1.2 alone, laid out afresh, and route 9's record gives its
+       time by stage. ECO 1 trial 3 gave the ECO's own stages: 2,653 s for
+       the stage, 370 s for finishing and 2,121 s for the sign-off on 14
+       threads.
    * - E4
      - Hanging the 45 new flops on the nearest one or two leaf nets about
        doubles those leaves' load and clocks every old sink there later: the
@@ -589,3 +592,66 @@ relaxed.
      - The interface note's register map, and ``test=scoring``, which reads
        ``FLAG_CAUSE`` and ``LANE_STATUS`` between checks of the pass count and
        compares each lane's flag with the OR of its bits.
+
+Release 1.2: faults found after delivery
+----------------------------------------
+
+Three faults were found in the delivered block by working cases through the
+specification: two in the RTL and one in the shift constraints and the check
+that should have caught it. The RTL mends go into the patches that build
+release 1.2, and the block is laid out again with them (route 9).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 8 36 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A lane at slip 0 is reset while the last word it took is a marker, or
+       restarts after a reset on the word after a marker. The aligner's
+       previous word has no reset, so the first word after the reset is
+       paired with the word from before it, which at slip 0 is that old word.
+       In the first case the hunt matches the old marker, the check 256 words
+       later misses, and the lane hunts on through all 128 slips: locked after
+       about 130 marker periods (40 us) instead of 2. In the second the old
+       word counts as the first of the 256 at slip 0, so a marker that is the
+       256th word delivered is missed, with the same result.
+     - high
+     - A flag that the lane reset clears and the first valid word sets keeps
+       that word out of the aligned stream and out of the hunt count.
+     - ``test=reset_lane``: the three cases at slip 0, each locked within
+       two marker periods; they fail on the RTL before the mend.
+   * - R2
+     - After a core reset alone ``MAP_STATUS`` [20:17] reads 0, although the
+       failover controller keeps the last requested epoch and the next
+       request carries one more. The register read ``fov_req_epoch``, which
+       every core reset clears.
+     - medium
+     - The field reads the controller's last requested epoch, which only a
+       reset of the whole block clears.
+     - ``test=reset_core``: a forced failover, committed and acknowledged,
+       then a core reset alone and a read of ``MAP_STATUS``; it fails on the
+       RTL before the mend.
+   * - R3
+     - In shift the constraints held ``scan_en`` at 1 at its port. The timer
+       passes no clock through a clock gate whose test enable is held at 1,
+       so the 1,000 registers behind the health engines' gate had no clock in
+       shift, and the flow's constraint check listed them and let them pass.
+       Their shift paths, the chain ends next to them and the shift models
+       of the ports near them were not timed. A generated clock on the gate's
+       output brings the checks back but starts at 0 ps source latency, so
+       the gated registers read about 240 ps early at FF and the flow repairs
+       hold misses that do not exist.
+     - high
+     - ``scan_en`` is held at the scan flops' SE pins, so the clock passes
+       the gate with its true delay, and the gate's test enable is timed from
+       ``scan_en`` as a data input. The same holds in the shift SDC handed to
+       the integrator. The constraint check fails on every unconstrained
+       endpoint in either mode.
+     - ``make flow-check-damaged`` (in CI) fails on a copy that holds
+       ``scan_en`` at its port; ``make report-shift-gated`` times shift setup
+       and hold into and out of every gated register of route 9.

@@ -1,8 +1,14 @@
-# RELEASE 1.2: THE FLAG CAUSE CHECKS ON BAD RTL
+# RELEASE 1.2: THE NEW CHECKS ON BAD RTL
 # The patched bench runs on release 1.0's RTL and on a mutant of the patched RTL, and each run named here must
-# fail on a FLAG_CAUSE check. A crash, a time-out or a failure elsewhere in the bench does not count.
+# fail on one of release 1.2's checks: FLAG_CAUSE in scoring and apb, lock after a lane reset in reset_lane and the
+# epoch of the last request after a core reset in reset_core. A crash, a time-out or a failure elsewhere in the
+# bench does not count.
 ECO1_RELEASED      := $(ECO1)/bench_released
-ECO1_RELEASED_RUNS ?= scoring apb
+ECO1_RELEASED_RUNS ?= scoring apb reset_lane reset_core
+ECO1_CHECK_scoring    := FLAG_CAUSE
+ECO1_CHECK_apb        := FLAG_CAUSE
+ECO1_CHECK_reset_lane := lane 4 not locked
+ECO1_CHECK_reset_core := epoch of the last request after a core reset
 ECO1_MUTANT_NAME   ?= swap
 ECO1_MUTANT        := $(ECO1)/bench_mutant_$(ECO1_MUTANT_NAME)
 ECO1_MUTANT_RUNS   ?= scoring
@@ -24,18 +30,21 @@ ECO1_MUTANT_TO   = $(ECO1_MUTANT_$(ECO1_MUTANT_NAME)_TO)
 
 .PHONY: eco1-bench-released eco1-bench-mutant
 
-# Each run must end in BENCH FAIL and report a failure on FLAG_CAUSE under its own name.
+# Each run must end in BENCH FAIL and report a failure on its check under its own name.
 define eco1_must_fail
 	@for run in $(2); do \
 	  log=$(1)/$$run.log; \
+	  case $$run in scoring) check='$(ECO1_CHECK_scoring)';; apb) check='$(ECO1_CHECK_apb)';; \
+	    reset_lane) check='$(ECO1_CHECK_reset_lane)';; reset_core) check='$(ECO1_CHECK_reset_core)';; \
+	    *) echo "$@: no check named for $$run"; exit 1;; esac; \
 	  timeout 300 $(1)/Vspree_lhm_tb +test=$$run +period_ns=0.941 > $$log 2>&1; status=$$?; \
 	  result=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -n 1); \
-	  cause=$$(grep -m 1 -E "^BENCH FAIL [0-9.]+ ns \[$$run\] .*FLAG_CAUSE" $$log); \
+	  cause=$$(grep -m 1 -E "^BENCH FAIL [0-9.]+ ns \[$$run\] .*$$check" $$log); \
 	  if [ $$status -eq 0 ] && echo "$$result" | grep -qE '^BENCH FAIL [0-9]+ errors$$' && [ -n "$$cause" ] \
 	     && ! grep -q '^BENCH FAIL watchdog' $$log; then \
 	    echo "$@: $$run failed as expected ($${result#BENCH FAIL }): $${cause#BENCH FAIL }"; \
 	  else \
-	    echo "$@: $$run did not fail on FLAG_CAUSE (exit $$status, last line '$$result'), see $$log"; exit 1; \
+	    echo "$@: $$run did not fail on '$$check' (exit $$status, last line '$$result'), see $$log"; exit 1; \
 	  fi; \
 	done
 endef

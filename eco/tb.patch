@@ -345,7 +345,186 @@
    endtask
  
    // RUN: FAREND
-@@ -2562,7 +2820,7 @@
+@@ -2233,6 +2491,7 @@
+       core_rst_n = 1;
+       apb_wait_core("core reset with a request outstanding");
+       apb_expect(REG_MAP_STATUS, 0, 32'h20_0000, "request after a core reset");
++      apb_expect(REG_MAP_STATUS, {11'h0, first_epoch, 17'h0}, 32'h1E_0000, "epoch of the last request after a core reset cut it");
+       wait_lane_status(32'h1F << 10, 32'h1F << 10, 12.0 * MARKER_TIME, "group after a core reset with a request outstanding");
+       wait_rows(512, 8000.0, "output after a core reset with a request outstanding");
+       apb_expect(REG_MAP_STATUS, {15'h0, 1'b1, old_map, old_epoch}, 32'h1_FFFF, "map after a core reset with a request outstanding");
+@@ -2268,6 +2527,89 @@
+                  "map after the late commit of a request cut by a core reset");
+       far_answers = 1;
+     end
++
++    // Committed request, then a core reset alone
++    // The last requested epoch survives a core reset that leaves the apb domain up, and MAP_STATUS
++    // shows it once the map has been resynced from the far end.
++    begin
++      logic [3:0]  request_epoch;
++      logic [11:0] request_map;
++
++      forced_failover(map_lane(far_map_now, 2), "committed request before a core reset");
++      request_epoch = far_req_epoch;
++      request_map = far_req_map;
++      wait_request(0, 3000.0, "committed request before a core reset");
++      note($sformatf("request of epoch %0d with map %h committed and acknowledged", request_epoch, request_map));
++      apb_expect(REG_MAP_STATUS, {11'h0, request_epoch, 1'b1, request_map, request_epoch}, 32'h3F_FFFF,
++                 "map after a committed request");
++
++      sb_loss_ok = 1;
++      core_rst_n = 0;
++      wait_ns(60.0);
++      core_rst_n = 1;
++      apb_wait_core("core reset after a committed request");
++      wait_lane_status(32'h1F << 10, 32'h1F << 10, 12.0 * MARKER_TIME, "group after a core reset that follows a committed request");
++      wait_rows(512, 8000.0, "output after a core reset that follows a committed request");
++      apb_expect(REG_MAP_STATUS, {11'h0, request_epoch, 1'b1, request_map, request_epoch}, 32'h3F_FFFF,
++                 "epoch of the last request after a core reset alone");
++      sb_loss_ok = 0;
++      wait_rows(512, 2000.0, "traffic after a core reset that follows a committed request");
++    end
++  endtask
++
++  // LANE LOCK AFTER A LANE RESET
++  // The lock may be seen up to 80 ns past two marker periods: the lane's pipeline behind the second
++  // marker, the lock crossing and up to two 40 ns status reads.
++  localparam real LANE_RESET_TIME = 10.0;
++  localparam real LOCK_SLACK      = 80.0;
++
++  // Returns just after the lane edge at which the far end sends the word, before it reaches the pins.
++  task automatic wait_lane_word(input int l, input longint index);
++    while (tx_index[l] <= index) begin
++      @(posedge tx_tick[l]);
++      #0.1;
++    end
++    check(tx_index[l] == index + 1, $sformatf("lane %0d: far end sent word %0d unseen, now at %0d", l, index, tx_index[l]));
++  endtask
++
++  function automatic longint lane_marker_after(input int l, input int words);
++    return ((tx_index[l] + words) / 256 + 1) * 256;
++  endfunction
++
++  task automatic expect_unlocked(input int l, input string what);
++    logic [31:0] status;
++    apb_read(REG_LANE_STATUS, status);
++    check(!status[l], $sformatf("%s: LANE_STATUS %h, lane %0d still locked after its reset", what, status, l));
++  endtask
++
++  task automatic expect_lane_lock(input int l, input realtime from, input string since, input string what, output bit locked);
++    logic [31:0] status;
++    realtime     deadline;
++    string       state;
++    deadline = from + 2.0 * MARKER_TIME + LOCK_SLACK;
++    locked = 0;
++    forever begin
++      apb_read(REG_LANE_STATUS, status);
++      if ($realtime > deadline) begin
++        if (status[l]) state = "locked only";
++        else state = "not locked";
++        fail($sformatf("%s: lane %0d %s %0.1f ns after %s, the bound is two marker periods (%0.1f ns) and %0.0f ns for the status read: LANE_STATUS %h",
++                       what, l, state, $realtime - from, since, 2.0 * MARKER_TIME, LOCK_SLACK, status));
++        return;
++      end
++      if (status[l]) begin
++        note($sformatf("%s: lane %0d locked %0.1f ns after %s", what, l, $realtime - from, since));
++        locked = 1;
++        return;
++      end
++    end
++  endtask
++
++  // A lane that failed to lock is left hunting; the next case resets it again.
++  task automatic lane_relock(input int l, input realtime from, input string since, input string what);
++    bit locked;
++    expect_lane_lock(l, from, since, what, locked);
++    if (locked) wait_lane_status(32'h1 << (10 + l), 32'h1 << (10 + l), 4.0 * MARKER_TIME, $sformatf("%s, lane %0d rejoins", what, l));
+   endtask
+ 
+   task automatic run_reset_lane();
+@@ -2275,6 +2617,7 @@
+     logic [31:0] data;
+     logic [31:0] counts;
+     logic [31:0] later;
++    logic [31:0] lock_counts;
+     bit          error;
+ 
+     traffic_up("output before lane reset");
+@@ -2295,6 +2638,72 @@
+     apb_expect(REG_EVENT_COUNTS, counts, 32'hFF, "realign at a spare reset");
+     check(sb_gaps == 0, "words lost at a spare reset");
+ 
++    // Spare lane lock after its reset
++    // Lane 4 carries the far end's words unshifted (slip 0). Each case holds rx_rst_n_4 low for the
++    // minimum 10 ns, and the word the aligner kept from before the reset must not enter the new
++    // stream: a marker there frames the hunt a marker early, and a data word fills the hunt window.
++    check(slip[4] == 0, $sformatf("lane 4 at slip %0d, the lock cases need slip 0", slip[4]));
++    apb_read(REG_EVENT_COUNTS, lock_counts);
++    begin
++      longint  marker;
++      realtime from;
++
++      // PHY stops after a marker
++      // The marker is the last word on the pins before the reset, and the far end's words return
++      // 12 lane cycles after the release, some 20 words past it.
++      marker = lane_marker_after(4, 8);
++      wait_lane_word(4, marker);
++      lane_dark[4] = 1;
++      @(posedge tx_tick[4]);
++      #(LANE_DRIVE);
++      rx_rst_n[4] = 0;
++      wait_ns(LANE_RESET_TIME);
++      rx_rst_n[4] = 1;
++      from = $realtime;
++      repeat (12) @(posedge tx_tick[4]);
++      #0.1;
++      lane_dark[4] = 0;
++      note($sformatf("lane 4 reset after marker %0d with its PHY stopped, words resume at %0d", marker, tx_index[4]));
++      expect_unlocked(4, "PHY stopped across a lane reset");
++      lane_relock(4, from, "rx_rst_n_4 rose", "PHY stopped across a lane reset");
++
++      // PHY runs through the reset
++      // rx_rst_n_4 falls with the third word before a marker on the pins, so the marker is the last
++      // word the lane takes before its functional reset acts, four lane cycles later.
++      marker = lane_marker_after(4, 8);
++      wait_lane_word(4, marker - 3);
++      rx_rst_n[4] = 0;
++      wait_ns(LANE_RESET_TIME);
++      rx_rst_n[4] = 1;
++      from = $realtime;
++      note($sformatf("lane 4 reset from word %0d with its PHY running", marker - 3));
++      expect_unlocked(4, "PHY running through a lane reset");
++      lane_relock(4, from, "rx_rst_n_4 rose", "PHY running through a lane reset");
++
++      // PHY restarts on the word after a marker
++      // The next marker is then the 256th word delivered, the last of the hunt window at slip 0.
++      wait_lane_word(4, lane_marker_after(4, 8) + 96);
++      lane_dark[4] = 1;
++      @(posedge tx_tick[4]);
++      #(LANE_DRIVE);
++      rx_rst_n[4] = 0;
++      wait_ns(15.0);
++      rx_rst_n[4] = 1;
++      expect_unlocked(4, "PHY restarting after a lane reset");
++      marker = lane_marker_after(4, 0);
++      wait_lane_word(4, marker);
++      lane_dark[4] = 0;
++      @(posedge tx_tick[4]);
++      from = $realtime + LANE_DRIVE;
++      note($sformatf("lane 4 reset with its PHY stopped, words resume at %0d", marker + 1));
++      lane_relock(4, from, "its first word", "PHY restarting on the word after a marker");
++    end
++    // A lane left hunting by a failed case locks again only after a search of every slip, some 130
++    // marker periods.
++    wait_lane_status(32'h4210, 32'h4210, 160.0 * MARKER_TIME, "lane 4 back in the group after the lock cases");
++    apb_expect(REG_EVENT_COUNTS, lock_counts, 32'hFF, "realign at a spare lane's lock cases");
++    check(sb_gaps == 0, "words lost at a spare lane's lock cases");
++
+     // Mapped lane reset mid-transfer
+     sb_loss_ok = 1;
+     apb_read(REG_TICKS, data);
+@@ -2562,7 +2971,7 @@
      logic [31:0] earlier;
      logic [31:0] beats [5];
      bit          error;
@@ -354,7 +533,7 @@
                                     12'h080, 12'h100, 12'h404, 12'hFFC};
  
      bring_up(4'd11, IDENTITY_MAP, 0);
-@@ -2581,6 +2839,7 @@
+@@ -2581,6 +2990,7 @@
        apb_expect(REG_LANE_ERRORS + 12'(4*l), 0, 32'hFFFF_FFFF, "LANE_ERRORS reset value");
        apb_expect(REG_LANE_SCORE + 12'(4*l), 0, 32'hFFFF_FFFF, "LANE_SCORE reset value");
      end
@@ -362,7 +541,7 @@
  
      // Read-write fields
      apb_write(REG_CTRL, 32'hFFFF_FFFF);
-@@ -2605,6 +2864,8 @@
+@@ -2605,6 +3015,8 @@
      apb_expect(REG_ID, 32'h5350_4C48, 32'hFFFF_FFFF, "ID after a write");
      apb_write(REG_TICKS, 32'hFFFF_FFFF);
      apb_expect(REG_TICKS, 0, 32'hFFFF_FFFF, "TICKS after a write");
@@ -371,7 +550,7 @@
      apb_expect(REG_CTRL | 12'h3, 32'h2, 32'hFFFF_FFFF, "address bits 1:0 ignored");
  
      // Unmapped addresses
-@@ -2683,6 +2944,22 @@
+@@ -2683,6 +3095,22 @@
      expect_irq_level("irq with a finished pass");
      irq_clear(32'h1 << IRQ_PASS);
      expect_irq_level("irq after clearing the pass");
