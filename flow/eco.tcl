@@ -48,6 +48,16 @@ foreach lib [concat [glob $libs/asap7sc7p5t_{AO,OA,SIMPLE}_{L,R,SL}VT_FF_nldm_21
 read_db $::env(ECO_INPUT)
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
+
+# With both corners in one session a generated clock takes the slow corner's latency at the fast one too: shift
+# hold into the engines' gated registers read 193 ps short of a session with the fast corner alone. The port
+# budgets have taken their reference register by now, so the generated clocks go, and their registers are timed
+# on the master clock through the same gate.
+foreach clock [all_clocks] {
+  if {[get_property $clock is_generated]} {
+    delete_generated_clock $clock
+  }
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
