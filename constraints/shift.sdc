@@ -19,12 +19,15 @@ foreach port {core_clk rx_clk_0 rx_clk_1 rx_clk_2 rx_clk_3 rx_clk_4 apb_clk} {
 # GATED CLOCK
 # The 1,000 registers behind the engines' gate get a clock of their own, scan_clk through the open gate with its
 # full latency. Left on scan_clk, they would move the register nearest the mean arrival of scan_clk, which the
-# port budgets count from, from a lane tree to the late gated tree.
-set engine_gate [get_cells -filter "ref_name =~ ICG*" *]
-create_generated_clock -name scan_clk_engines -combinational -source [get_ports scan_clk] \
-  [get_pins -of_objects $engine_gate -filter "lib_pin_name == GCLK"]
-set_clock_uncertainty -setup 150 [get_clocks scan_clk_engines]
-set_clock_uncertainty -hold 8 [get_clocks scan_clk_engines]
+# port budgets count from, from a lane tree to the late gated tree. The chains are stitched after placement, and
+# until then no shift path reaches the gated registers, so the clock comes with the chains.
+if {[llength [get_pins -quiet -of_objects [get_nets -quiet scan_in*]]] > 0} {
+  set engine_gate [get_cells -filter "ref_name =~ ICG*" *]
+  create_generated_clock -name scan_clk_engines -combinational -source [get_ports scan_clk] \
+    [get_pins -of_objects $engine_gate -filter "lib_pin_name == GCLK"]
+  set_clock_uncertainty -setup 150 [get_clocks scan_clk_engines]
+  set_clock_uncertainty -hold 8 [get_clocks scan_clk_engines]
+}
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]

@@ -134,7 +134,7 @@ flow-check: flow-place
 # A copy of the shift constraints without the engines' gated clock and with scan_en held at its port, and so at
 # the gate's test enable, must fail the check on the registers behind the gate, which the timer leaves unclocked.
 define shift_sdc_damaged
-	sed -e '/scan_clk_engines/d' -e '/^  \[get_pins -of_objects $$engine_gate/d' \
+	sed -e '/scan_clk_engines/d' -e '/^ *\[get_pins -of_objects $$engine_gate/d' \
 	  -e 's/^set_case_analysis 1 \[get_pins .*"lib_pin_name == SE"\]$$/set_case_analysis 1 [get_ports scan_en]/' \
 	  constraints/shift.sdc > $(1)
 	@test "$$(diff constraints/shift.sdc $(1) | grep -c '^>')" = 1 || { echo "$(1): no SE line replaced"; exit 1; }

@@ -40,15 +40,15 @@ report-worst-setup:
 report-shift-gated:
 	$(call report_corners,shift_gated)
 
-# With scan_en held at its port (flow.mk's damaged copy) the registers behind the gate lose their clock, and the
-# report must fail on that.
+# With scan_en held at its port and no gated clock (flow.mk's damaged copy) the registers behind the gate lose
+# their clock, and the report must fail on their untimed scan inputs.
 report-shift-gated-damaged:
 	@mkdir -p $(REPORT_DAMAGED)
 	$(call shift_sdc_damaged,$(REPORT_DAMAGED)/shift.sdc)
 	@if $(REPORT_ENV) REPORT_SDC=$(abspath $(REPORT_DAMAGED))/shift.sdc REPORT_CORNER=fast $(REPORT_OPENROAD) \
 	  scripts/shift_gated.tcl > $(REPORT_DAMAGED)/shift_gated.txt 2>&1; then \
 	  echo "damage shift: shift_gated passed with scan_en held at its port"; exit 1; fi
-	@grep -E '^problem: .* gated registers have no clock' $(REPORT_DAMAGED)/shift_gated.txt \
+	@grep -E '^problem: [0-9]+ scan inputs of gated registers have no min path' $(REPORT_DAMAGED)/shift_gated.txt \
 	  && echo "damage shift: shift_gated fails as it should"
 
 report-cells:

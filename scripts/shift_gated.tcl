@@ -40,23 +40,11 @@ if {[llength $gated] == 0} {
   exit 1
 }
 
-# CLOCK
-set problems {}
-set clock_pins [get_pins -of_objects $gated -filter "lib_pin_name == CLK"]
-set unclocked 0
-foreach pin $clock_pins {
-  if {[llength [get_property $pin clocks]] == 0} {
-    incr unclocked
-  }
-}
-if {$unclocked} {
-  lappend problems "$unclocked of [llength $gated] gated registers have no clock"
-}
-
 # SHIFT PATHS INTO AND OUT OF THEM
 # Every gated register must capture on a timed scan input and launch into the next stage of its chain, in setup
 # and hold. A path list lasts only until the next search, so each is read at once.
 set scan_inputs [get_pins -of_objects $gated -filter "lib_pin_name == SI"]
+set problems {}
 foreach delay {min max} {
   set into [find_timing_paths -path_delay $delay -to $scan_inputs -group_path_count 100000 -endpoint_path_count 1]
   set captured [llength $into]
@@ -64,10 +52,10 @@ foreach delay {min max} {
   set from [find_timing_paths -path_delay $delay -from $gated -group_path_count 100000 -endpoint_path_count 1]
   set launched [llength [lsort -unique [lmap path $from {get_full_name [get_property $path startpoint]}]]]
   set worst_from [lindex [lsort -real [lmap path $from {get_property $path slack}]] 0]
-  puts [format "%-5s into SI %5d of %5d, worst %8.1f ps; out of %5d of %5d, worst %8.1f ps" \
-    [dict get {min hold max setup} $delay] $captured [llength $scan_inputs] \
-    [expr {$worst_into eq "" ? "nan" : $worst_into}] $launched [llength $gated] \
-    [expr {$worst_from eq "" ? "nan" : $worst_from}]]
+  set shown [lmap worst [list $worst_into $worst_from] {expr {$worst eq "" ? "none" : [format %.1f $worst]}}]
+  puts [format "%-5s into SI %5d of %5d, worst %8s ps; out of %5d of %5d, worst %8s ps" \
+    [dict get {min hold max setup} $delay] $captured [llength $scan_inputs] [lindex $shown 0] $launched \
+    [llength $gated] [lindex $shown 1]]
   if {$captured != [llength $scan_inputs]} {
     lappend problems "[expr {[llength $scan_inputs] - $captured}] scan inputs of gated registers have no $delay path"
   }
