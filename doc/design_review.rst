@@ -643,15 +643,23 @@ release 1.2, and the block is laid out again with them (route 9).
        shift, and the flow's constraint check listed them and let them pass.
        Their shift paths, the chain ends next to them and the shift models
        of the ports near them were not timed. A generated clock on the gate's
-       output brings the checks back but starts at 0 ps source latency, so
-       the gated registers read about 240 ps early at FF and the flow repairs
-       hold misses that do not exist.
+       output alone brings the checks back but starts at 0 ps source latency,
+       so the gated registers read about 240 ps early at FF. Clocked through
+       the gate on ``scan_clk`` itself, they move the register nearest the
+       mean arrival of ``scan_clk``, which the port budgets count from, to
+       the late gated tree, and the 500 ps reset bound then misses by 171 ps.
      - high
      - ``scan_en`` is held at the scan flops' SE pins, so the clock passes
        the gate with its true delay, and the gate's test enable is timed from
-       ``scan_en`` as a data input. The same holds in the shift SDC handed to
-       the integrator. The constraint check fails on every unconstrained
-       endpoint in either mode.
-     - ``make flow-check-damaged`` (in CI) fails on a copy that holds
-       ``scan_en`` at its port; ``make report-shift-gated`` times shift setup
-       and hold into and out of every gated register of route 9.
+       ``scan_en`` as a data input. The gate's output carries the generated
+       clock ``scan_clk_engines``, traced from ``scan_clk`` through the gate,
+       so the port budgets keep their reference. The same holds in the shift
+       SDC handed to the integrator. The constraint check fails on every
+       unconstrained endpoint in either mode. The flow's ECO stage, which
+       loads both corners in one session, deletes the generated clock after
+       the SDC is read, because it would otherwise take the slow corner's
+       latency at the fast one.
+     - ``make flow-check-damaged`` (in CI) fails on a copy without the gated
+       clock that holds ``scan_en`` at its port; ``make report-shift-gated``
+       times shift setup and hold into and out of every gated register of
+       route 9.

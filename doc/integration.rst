@@ -665,31 +665,56 @@ and state their own figures, so the total is an estimate. The activity comes
 from a simulation without cell delays, so glitch power is not counted either.
 Leakage was 1.8 mW at that corner.
 
-Release 1.2: the flag cause register
-------------------------------------
+Release 1.2
+-----------
 
-Release 1.2 adds the read-only register ``FLAG_CAUSE`` at 0x02C (Spree-LHM
-interface, section Register map) as a functional ECO on route 8's routed
-database. Nothing changes at the block's edge: no port, pin, clock, reset,
-interrupt or crossing is added, and a read of 0x02C, which ended with
-``apb_pslverr`` in releases 1.0 and 1.1, now returns the cause. Software that
-needs a flag and its cause together reads both from ``FLAG_CAUSE`` in one
-access, since a pass can end between a read of ``LANE_STATUS`` and one of
-``FLAG_CAUSE``.
+Release 1.2 is release 1.0's RTL with three changes, laid out afresh in the
+same outline (route 9). Nothing changes at the block's edge: the ports, pins,
+pin order and outline are release 1.0's, which the sign-off's frozen check
+holds against release 1.0's floorplan.
+
+- ``FLAG_CAUSE`` at 0x02C (Spree-LHM interface, section Register map). A read
+  of 0x02C, which ended with ``apb_pslverr`` in releases 1.0 and 1.1, now
+  returns the cause. Software that needs a flag and its cause together reads
+  both from ``FLAG_CAUSE`` in one access, since a pass can end between a read
+  of ``LANE_STATUS`` and one of ``FLAG_CAUSE``.
+- A lane at slip 0 locks within two marker periods after a lane reset in
+  every phase of its stream. In releases 1.0 and 1.1 a reset next to a
+  marker left it hunting for about 130 marker periods (40 us), with
+  ``fec_valid`` low for a mapped lane.
+- ``MAP_STATUS`` [20:17] keeps the epoch of the last request through a core
+  reset alone, as the register map states. Releases 1.0 and 1.1 read 0 there
+  after a core reset.
+
+The shift SDC changes as well. ``scan_en`` is held at 1 at the scan flops'
+SE pins rather than at its port, because the timer passes no clock through a
+clock gate whose test enable is held at 1. The health engines' gate then
+passes ``scan_clk``, and its output carries the generated clock
+``scan_clk_engines``, so that the 1,000 registers behind it are timed in
+shift without moving the mean arrival of ``scan_clk`` that the port budgets
+count from. ``scan_en`` is timed as a data input at the gate's test enable.
+The integrator's shift SDC in the hand-off carries the same lines. In
+releases 1.0 and 1.1 those registers had no clock in shift in the flow's and
+the hand-off's timing.
 
 For the top the changes are these.
 
-- Scan chain 5 grows from 742 to 787 flops. The lane chains of 1,086 flops
-  still set the shift length.
-- The views are written from the ECO's database by the same ``make handoff``
-  and replace release 1.0.1's. The LEF abstract of ECO 1 trial 3 is route
-  8's, byte for byte, since no pin or blockage moved.
-- The worst func setup path at SS is new and inside the block, from the
-  read multiplexer through the patch into ``ack_rdata[4]`` (+5.7 ps in ECO 1
-  trial 3). Hold and the port budgets keep route 8's figures.
+- The scan chains change length, and with it their polarity, since every scan
+  flop inverts. In route 9 chains 0 to 8 hold 747 flops and invert, chain 9
+  holds 748 and does not, the lane chains 10 to 14 hold 1,087 and invert, and
+  chain 15 holds 375 and inverts. The lane chains set the shift length of
+  1,375 cycles in ``make scan-sim``.
+- The views are written from route 9's database by the same ``make handoff``
+  and replace release 1.0.1's. The shift SDC carries the generated clock of
+  the engines' gate, and the shift models keep ``scan_clk`` as their one
+  clock.
+- The worst func setup path at SS is inside the block, the ``FLAG_CAUSE`` read
+  path into ``ack_rdata[13]`` (+10.3 ps in route 9). Func hold at FF is
+  +3.7 ps.
 
-Release 1.2 is not signed off yet: its clean ``make signoff`` of both levels
-and its release run have not been made (runs/eco-1.rst).
+Route 9 signs off (``SIGNOFF PASS spree_lhm_eco1: 29 passed``), and every own
+check and hand-off view passes on it (runs/route-9.rst). It was not one clean
+build, and release 1.2 has no release run yet.
 
 Status
 ------

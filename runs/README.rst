@@ -278,3 +278,23 @@ run reaches the clock tree, global routing and detailed routing.
      - 0 (sign-off drc; 31,804 markers in rules that stock blocks break too)
      - 11,105 um2 of cells, 81,246 placed (233 added)
      - eco-1.rst
+   * - route 9 tries 1 and 2, release 1.2 with the shift constraints' first two forms
+     - uncommitted; c1d1c33
+     - global routing, stopped (runs/route-9.rst, section Shift constraints)
+     - func +3.7 after the tree (try 1); -76.6 at ``scan_out[10]`` (try 2)
+     -
+     - shift -274.9 false miss (try 1); reset bound -170.7 (try 2)
+     -
+     -
+     -
+     - route-9.rst
+   * - route 9, release 1.2 laid out afresh
+     - 59c5a10 (stages resumed, not one clean build)
+     - SIGNOFF PASS (29 passed) for ``spree_lhm_eco1``; every own check and hand-off view passes
+     - +10.3 (sign-off, func SS); shift +75.8
+     - 0
+     - +22.8 SS, +3.7 FF (sign-off, func and shift)
+     - 0 (global routing 26.9% of the resources)
+     - 0 (sign-off drc; 31,135 markers in rules that stock blocks break too)
+     - 11,192 um2 of cells, 81,843 placed
+     - route-9.rst

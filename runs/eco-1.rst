@@ -1,6 +1,11 @@
 ECO 1: the flag cause register on release 1.0's database
 ========================================================
 
+Release 1.2 is no longer built this way: it is laid out afresh with the mends
+of route 9 (route-9.rst). The ECO stage below and its make targets
+(``eco1-synth``, ``eco1-flow``, ``eco1-finish``, ``eco1-clock-moves``,
+``eco1-abstract``) run at 2aac107; the scripts stay in ``eco/``.
+
 ECO 1 adds ``FLAG_CAUSE`` (0x02C, specification section Scoring) to release
 1.0's routed block without rebuilding it. The RTL and bench changes are
 ``eco/rtl.patch`` and ``eco/tb.patch``, which make applies to copies under

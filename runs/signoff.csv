@@ -31,16 +31,16 @@ spree_lhm_compact,timed_endpoints,43789
 spree_lhm_compact,wire_length_um,536147
 spree_lhm_eco1,bench_cycles,8192
 spree_lhm_eco1,bench_words_per_kcycle,781.25
-spree_lhm_eco1,cell_area_um2,11104.6
+spree_lhm_eco1,cell_area_um2,11192.5
 spree_lhm_eco1,core_area_um2,27773.2
 spree_lhm_eco1,die_area_um2,29281.5
-spree_lhm_eco1,excepted_endpoints,13996
+spree_lhm_eco1,excepted_endpoints,14001
 spree_lhm_eco1,exceptions,18
-spree_lhm_eco1,hold_slack_ns,0.003625
+spree_lhm_eco1,hold_slack_ns,0.003662
 spree_lhm_eco1,max_delays_ns,0.5
 spree_lhm_eco1,period_ns,0.941
-spree_lhm_eco1,power_mw,114.097
-spree_lhm_eco1,setup_slack_ns,0.005692
-spree_lhm_eco1,synth_cells,73402
-spree_lhm_eco1,timed_endpoints,43924
-spree_lhm_eco1,wire_length_um,532516
+spree_lhm_eco1,power_mw,114.387
+spree_lhm_eco1,setup_slack_ns,0.010308
+spree_lhm_eco1,synth_cells,73358
+spree_lhm_eco1,timed_endpoints,43940
+spree_lhm_eco1,wire_length_um,600897
