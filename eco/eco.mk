@@ -65,7 +65,7 @@ eco1-flow: eco1-sources
 # The [frozen] table of spree_lhm_eco1 compares the outline and pins with release 1.0's floorplan, which is built
 # beside the layout. The layout checks run beside the hand-off views, and each runs even when an earlier one fails.
 eco1-signoff:
-	@start=$$(date +%s); status=0; \
+	@start=$$(date +%s); status=0; mkdir -p $(BUILD); \
 	$(MAKE) --no-print-directory FLOW_THREADS=4 flow-floorplan > $(BUILD)/release10_floorplan.log 2>&1 & base=$$!; \
 	$(MAKE) --no-print-directory eco1-flow || { echo "FAILED: eco1 layout"; exit 1; }; \
 	wait $$base || { echo "FAILED: release 1.0's floorplan, see $(BUILD)/release10_floorplan.log"; exit 1; }; \

@@ -251,7 +251,10 @@ compact 3's database) ends **SIGNOFF PASS**, 29 passed, its record check 17 of
 `spree_lhm_compact` are the same. Release 1.0's configuration signs off with
 the shared scripts in route 8 (above), and both release runs end **SIGNOFF
 PASS**, 29 passed, at 06b6f32, which is tagged v1.1 (runs/route-8.rst, section
-Release run).
+Release run). Release 1.2's shift constraints (section Release 1.2) are an
+input of the tree stage on this outline too, so main builds the compact outline
+again from its tree stage; that build has only been run through placement, in
+CI.
 
 The figures below are compact 3's. Targets not listed are met as in release
 1.0's table, from the same sign-off groups (bench, coverage, mutants, gate
@@ -299,7 +302,7 @@ protocol models.
 | `make signoff` | the whole flow from a clean checkout to GDS, the ECO stage and its further rounds included, then the full `signoff run`, our own checks and the hand-off views; on the frozen outline this is release 1.2 (`make eco1-signoff`, with release 1.0's floorplan built beside it for the frozen check); prints its run time; `SIGNOFF_ARGS=--record` writes the figures to runs/signoff.csv |
 | `make eco1-sources`, `eco1-flow` | release 1.2: the patched copies under `build/eco1/src`, and the flow on them to GDS under `build/eco1/flow` |
 | `make eco1-sim TEST=scoring`, `eco1-bench`, `eco1-check` | one run or all twelve of the patched bench on the patched RTL, and `signoff run --only lock,design,bench` on `spree_lhm_eco1` |
-| `make eco1-bench-released`, `eco1-bench-mutant` | the patched bench on release 1.0's RTL and on a one-line mutant of the patch (`ECO1_MUTANT_NAME=swap` or `late`); each must fail on a `FLAG_CAUSE` check |
+| `make eco1-bench-released`, `eco1-bench-mutant` | the patched bench on release 1.0's RTL, where `scoring` and `apb` must fail on a `FLAG_CAUSE` check, `reset_lane` on lock after a lane reset and `reset_core` on the epoch of the last request; and on a one-line mutant of the `FLAG_CAUSE` patch (`ECO1_MUTANT_NAME=swap` or `late`), where `scoring` must fail |
 | `make eco1-vectors` | the cause vectors of the scoring cases against the reference model |
 | `make sim TEST=lock` | one bench run, local Verilator build |
 | `make model` | both Murphi models (outside CI, about three minutes) |
