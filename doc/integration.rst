@@ -21,7 +21,8 @@ or from its hand-off trial (``make handoff`` on the route 1 database), and
 they say so. The verdict and the open item are in section Status. Route 8,
 main's rebuild of the same configuration with the scripts it shares with the
 compact outline, signs off too; its figures are in its run record, and its
-views have not been released.
+views have not been released. Release 1.2 (route 9) changes what section
+Release 1.2 lists; its figures are in the route 9 run record.
 
 Hand-off views
 --------------

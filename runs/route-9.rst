@@ -258,7 +258,15 @@ final form (9b74179), with the same figures:
 
 and ``make report-shift-gated-damaged`` fails, as it must, on the copy of the
 shift SDC without the gated clock (``problem: 1000 scan inputs of gated
-registers have no min path``).
+registers have no min path``). ``make handoff-check-damaged`` on route 9's
+views fails each check on its damaged input:
+
+.. code-block:: text
+
+   damaged func model (model pass_in[259]): the check fails as it should (FAIL: spree_lhm_func_SS.lib: 1 of 61 compared arcs off; on one side only: 0 arc(s), 0 earliest row(s))
+   damaged shift model (drop-arc scan_out[3]): the check fails as it should (FAIL: spree_lhm_shift_SS.lib: 0 of 65 compared arcs off; on one side only: 1 arc(s), 1 earliest row(s))
+   damaged SDC: the shift session fails as it should (20 inputs sampled as untimed have a timed path)
+   damaged port buffer: the check fails as it should (problem: fec_data[100] buffer output1984 (BUFx2_ASAP7_75t_L) stands 41.92 um from its pin, beyond 6.00 um)
 
 The core tree's insertion at SS is 340.1 ps (route 8: 323.3 ps) and its skew
 65.9 ps (46.1 ps), both within the specification's 350 ps and 80 ps. The scan
@@ -275,7 +283,6 @@ Not done
   stitched, which changes the tree stage's input hash, so ``make`` rebuilds
   from the tree stage; the constraints that every stage from the tree on reads
   are the same as route 9's.
-- ``make handoff-check-damaged`` on route 9's views.
 - The LEF abstract was not compared with release 1.0's byte for byte; the
   sign-off's frozen check compares ports, pins, pin order and outline.
 

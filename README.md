@@ -220,8 +220,9 @@ tell a top-level team how to place, time, power and test the block.
 | abstract, netlist and SPEF | pass |
 
 `make handoff` on route 9 took 1,199 s and wrote 28 views. `make
-handoff-check-damaged` was not run on route 9's views; it was last run on
-route 8's and ECO 1 trial 3's, where every damaged input failed its check.
+handoff-check-damaged` on route 9's views, run after the sign-off, fails each
+check on its damaged input (a model arc, a dropped arc, the abstract, the SPEF,
+the shift SDC, the manifest and a port buffer).
 
 The shift models hold `scan_clk` alone, with the insertion of the whole shift
 tree on its pin. The registers behind the engines' clock gate are clocked by
