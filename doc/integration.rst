@@ -715,7 +715,8 @@ For the top the changes are these.
 
 Route 9 signs off (``SIGNOFF PASS spree_lhm_eco1: 29 passed``), and every own
 check and hand-off view passes on it (runs/route-9.rst). It was not one clean
-build, and release 1.2 has no release run yet.
+build, and release 1.2 has no release run yet. A rebuild from the tree stage
+with the committed scripts gave the same databases, byte for byte.
 
 Status
 ------

@@ -24,8 +24,9 @@ after it ran three times, because the shift constraints changed twice while
 the first runs were under way, and the ECO stage ran again after a change to
 its session. Each stage's inputs are hashed (flow/flow.mk), and the final
 ``make eco1-signoff`` reported every stage unchanged against the committed
-files of 59c5a10, so ``make`` rebuilds this database from them. This was not
-one clean build.
+files of 59c5a10. This was not one clean build. A later rebuild from the tree
+stage at 9b74179 gave the same databases (section Rebuild from the tree
+stage).
 
 .. list-table::
    :header-rows: 1
@@ -224,6 +225,23 @@ outline against release 1.0's floorplan.
      - 352 ps
      - 364 ps
 
+Rebuild from the tree stage
+---------------------------
+
+Main's shift SDC (9b74179) creates the generated clock only once the chains
+are stitched, because CI's ``signoff run --early`` on the placed block failed
+its exceptions check while the clock had no timed path. The file is an input
+of the tree stage, so ``make eco1-signoff FLOW_THREADS=12 SIGNOFF_THREADS=10``
+at 9b74179, in a second clone whose ``build/`` held a copy of route 9's build,
+ran the tree stage and every later one again (tree 542 s, global routing 370
+s, detailed routing 1,685 s, ECO 2,462 s, finishing 220 s). Every database
+came out byte for byte equal to route 9's: ``4_cts.odb``, ``5_1_grt.odb``,
+``5_routed.odb``, ``5_route.odb`` and ``6_final.odb`` have the same MD5 sums.
+The two GDS files differ in 1,182 bytes, all in the time stamps of the
+library and structure headers. The ECO stage took the same course, three
+routing attempts included. The rebuild was stopped once its sign-off had
+started, since the database was route 9's.
+
 Own checks and hand-off
 -----------------------
 
@@ -278,11 +296,8 @@ not. The manifest's local change is runs/signoff.csv, which the sign-off's
 Not done
 --------
 
-- No clean ``make signoff`` of release 1.2, and no release run. Main's shift
-  SDC (9b74179) creates the generated clock only after the chains are
-  stitched, which changes the tree stage's input hash, so ``make`` rebuilds
-  from the tree stage; the constraints that every stage from the tree on reads
-  are the same as route 9's.
+- No clean ``make signoff`` of release 1.2 from an empty ``build/``, and no
+  release run.
 - The LEF abstract was not compared with release 1.0's byte for byte; the
   sign-off's frozen check compares ports, pins, pin order and outline.
 

@@ -44,11 +44,13 @@ changes to the shift constraints, and its ECO stage after the change to that
 stage's session (runs/route-9.rst). Its stages match the files of 59c5a10. A
 later change (9b74179) creates the engines' generated clock in the shift SDC
 only once the chains are stitched, for CI's early sign-off of the placed
-block. From the tree stage on, where the chains are stitched, the constraints
-are the same, but the file's hash is an input of the tree stage, so `make`
-builds main from the tree stage again. A clean `make signoff` of release 1.2
-and its release run (`signoff run --release`) have not been made, and release
-1.2 is not tagged.
+block. Its hash is an input of the tree stage, so `make eco1-signoff` at
+9b74179 in a copy of route 9's build ran the tree stage and every later one
+again: each database, from the tree stage's to the final one, came out byte
+for byte equal to route 9's, and the GDS differs only in its time stamps. That
+rebuild was stopped once its sign-off had started. A clean `make signoff` of
+release 1.2 from an empty `build/` and its release run (`signoff run
+--release`) have not been made, and release 1.2 is not tagged.
 
 Still open, in signoff/pending as the project's own rows:
 
