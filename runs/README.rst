@@ -298,3 +298,13 @@ run reaches the clock tree, global routing and detailed routing.
      - 0 (sign-off drc; 31,135 markers in rules that stock blocks break too)
      - 11,192 um2 of cells, 81,843 placed
      - route-9.rst
+   * - compact 4, release 1.1's configuration with release 1.2's shift constraints
+     - 9ead35b, one clean build
+     - SIGNOFF PASS (27 passed; lock not applicable in the clone, passed in the main checkout) for ``spree_lhm_compact``; every own check and hand-off view passes
+     - +40.6 (sign-off, shift SS); func SS +74.8
+     - 0
+     - +23.0 SS, +5.1 FF (sign-off, func and shift); gated registers in shift +23.0 SS, +9.3 FF
+     - 0 (global routing 32.3% of the resources)
+     - 0 (sign-off drc; 32,602 markers in rules that stock blocks break too)
+     - 10,998 um2 of cells, 80,350 placed, in a 22,703 um2 die
+     - compact-4.rst

@@ -27,7 +27,7 @@ spree_lhm_compact,period_ns,0.941
 spree_lhm_compact,power_mw,113.591
 spree_lhm_compact,setup_slack_ns,0.040572
 spree_lhm_compact,synth_cells,73047
-spree_lhm_compact,timed_endpoints,43789
+spree_lhm_compact,timed_endpoints,43790
 spree_lhm_compact,wire_length_um,536147
 spree_lhm_eco1,bench_cycles,8192
 spree_lhm_eco1,bench_words_per_kcycle,781.25

@@ -30,6 +30,10 @@ A tag is not carried with main, so the releases are listed here.
 | 1.1 | 06b6f32 (v1.1) | `spree_lhm_compact` (compact 3) and `spree_lhm` (route 8) | compact 3 and route 8, each a clean `make signoff` with SIGNOFF PASS (28 passed); `signoff run --release` at 06b6f32, 29 passed, for both | the compact outline derivative, and release 1.0's outline rebuilt with the scripts both share |
 | 1.2 | not tagged | `spree_lhm_eco1`: release 1.0's RTL with eco/rtl.patch, laid out afresh in the frozen outline (route 9) | route 9: `make eco1-signoff` at 59c5a10 on its build, SIGNOFF PASS (29 passed), every own check and hand-off view passing; no clean `make signoff` and no release run yet | `FLAG_CAUSE` at 0x02C; lane lock after a lane reset; `MAP_STATUS` [20:17] after a core reset; shift timing of the registers behind the engines' clock gate (section Release 1.2) |
 
+Compact 4 is main's build of release 1.1's compact configuration with release
+1.2's shift constraints (section Compact outline derivative); it is signed
+off but not released.
+
 ## Status
 
 Release 1.2 is route 9: release 1.0's RTL with eco/rtl.patch, laid out afresh
@@ -64,6 +68,20 @@ Still open, in signoff/pending as the project's own rows:
   cells stand beyond 6 um of their pins, the worst 31.7 um (`make handoff`,
   port buffer check). Routes 8 and 9 pass the check; no release of release
   1.0's layout with the fix has been made.
+
+The shift constraints of releases 1.0 to 1.1 held `scan_en` at 1 at its port,
+and OpenSTA passes no clock through a clock gate whose test enable is held at
+1. The flow's shift timing and constraint check of routes 7 and 8 and of
+compact 3, and the integrator's shift SDC of releases 1.0, 1.0.1 and 1.1,
+therefore leave the 1,000 registers behind the health engines' clock gate
+without a clock in shift, and a top timed flat with that SDC does not time
+them. The tagged views keep that SDC; route 9 and compact 4 are built and
+handed off with main's. The sign-off's own timing does time those registers
+with either SDC: on compact 4's database it reports the same 2,000 shift setup
+and hold endpoints on them with release 1.1's shift SDC as with main's, the
+worst hold +23.0 ps at SS and +9.3 at FF (runs/compact-4.rst). Compact 4's
+layout came out as compact 3's, so compact 3's sign-off figures include them;
+routes 7 and 8 were not measured again.
 
 | Target | Goal | Measured (route 9) | Source |
 |---|---|---|---|
@@ -173,7 +191,8 @@ The cause is traced in runs/route-7.rst; the flow now holds the port buffers
 at their pins, and route 8 below passes the check.
 
 Main has moved on since release 1.0 for the compact outline derivative
-(release 1.1, `make OUTLINE=compact`, below), which signs off in compact 3. Its
+(release 1.1, `make OUTLINE=compact`, below), which signs off in compact 3 and, on
+main, in compact 4. Its
 flow changes touch scripts that release 1.0's outline runs too: one func SDC
 for the flow and sign-off, the port buffers held at their pins, the fence
 adoption, the ECO and the tree's SRAM clock pins. Route 8 is `make signoff` of
@@ -241,39 +260,40 @@ utilization instead of the requirements' 50%: die 210.816 x 107.693 um
 pass-through bus, fences at 70% and the M5 and M6 straps at 4.32 um. It builds
 into `build/compact` and signs off with signoff/spree_lhm_compact.toml.
 
-Compact 3 is its recording run: `make signoff OUTLINE=compact FLOW_THREADS=14
+Release 1.1 is compact 3: `make signoff OUTLINE=compact FLOW_THREADS=14
 SIGNOFF_THREADS=12 SIGNOFF_ARGS=--record` from a clean clone of 577c102 with
-`build/` empty (runs/compact-3.rst). One flow change followed it (63c4f43, the
-port buffers' don't-touch, for release 1.0's outline); the compact placement of
-63c4f43 is compact 3's, cell for cell, so compact 3 stands for main's flow.
-Its sign-off ends **SIGNOFF PASS** for
-`spree_lhm_compact`, 28 checks passed and none failed, and runs/signoff.csv
-holds its 15 figures (ea6007b). The release run (`signoff run --release` on
-compact 3's database) ends **SIGNOFF PASS**, 29 passed, its record check 17 of
-17, at ea6007b and again at 85966b5, whose runs/signoff.csv rows for
-`spree_lhm_compact` are the same. Release 1.0's configuration signs off with
-the shared scripts in route 8 (above), and both release runs end **SIGNOFF
-PASS**, 29 passed, at 06b6f32, which is tagged v1.1 (runs/route-8.rst, section
-Release run). Release 1.2's shift constraints (section Release 1.2) are an
-input of the tree stage on this outline too, so main builds the compact outline
-again from its tree stage; that build has only been run through placement, in
-CI.
+`build/` empty (runs/compact-3.rst), **SIGNOFF PASS** for `spree_lhm_compact`
+with 28 checks passed. Its release runs (`signoff run --release` on its
+database) end **SIGNOFF PASS**, 29 passed, record 17 of 17, at ea6007b,
+85966b5 and 06b6f32, which is tagged v1.1 together with route 8 (above).
 
-The figures below are compact 3's. Targets not listed are met as in release
+Compact 4 is main's build of the same configuration, with release 1.2's shift
+constraints (section Release 1.2): `make signoff OUTLINE=compact
+FLOW_THREADS=14 SIGNOFF_THREADS=12 SIGNOFF_ARGS=--record` from a clean clone
+of 9ead35b with `build/` empty (runs/compact-4.rst). Its sign-off ends
+**SIGNOFF PASS** for `spree_lhm_compact`, 27 checks passed and none failed;
+the lock check had nothing to compare where the clone stood, and passes at
+the same commit in the main checkout. Every own check, `make
+report-shift-gated` among them, and `make handoff` pass on it. Its layout came
+out as compact 3's (the same routing passes, wire and picture), and of the 15
+figures in runs/signoff.csv only `timed_endpoints` changed (43,790: the
+gate's test enable is now timed). No release run has been made on compact 4.
+
+The figures below are compact 4's. Targets not listed are met as in release
 1.0's table, from the same sign-off groups (bench, coverage, mutants, gate
 simulation, DRC and LVS).
 
-| Target | Goal | Compact 3 | Source |
+| Target | Goal | Compact 4 | Source |
 |---|---|---|---|
 | Setup at SS, func and shift | met | met (func +74.8 ps, shift +40.6 ps; func TT +183.7, FF +242.2) | sign-off timing |
-| Hold at SS and FF, both modes | met | met (+23.0 ps at SS, +5.1 at FF) | sign-off timing |
+| Hold at SS and FF, both modes | met | met (+23.0 ps at SS, +5.1 at FF); the 1,000 registers behind the engines' gate hold by +23.0 ps into and +31.3 ps out of them at SS, +9.3 and +9.4 at FF | sign-off timing; `make report-shift-gated` |
 | Clock tree insertion, registers and SRAM pins | 350 ps or less | core 315.7 ps at SS, 205.2 at FF; lanes 148.2 to 165.8; apb 141.7 | `make report-clock-tree` |
 | Clock tree skew | 80 ps or less | core 67.1 ps at SS, 50.0 at FF; lanes 19.5 to 26.7; apb 7.6 | `make report-clock-tree` |
 | Gray buses, 17 | 500 ps, 100 ps spread | 236.2 ps, 63.8 ps spread at SS; 123.9 ps, 39.7 ps spread at FF | `make report-gray` |
 | SLVT share | 35% or less | 25.0% of 79,689 logic cells | `make report-cells` |
 | Static IR drop | 3% or less | 2.45% (17.2 mV), worst at the lane RAM band | sign-off ir |
 | DRC, LVS | no error beyond a stock block's | pass; 0 DRC violations, 32,602 markers in rules that stock blocks break too (not judged); 0 router violations | sign-off drc and lvs |
-| Global routing overflow | 0 | 0 (32.3% of the resources; M5 18.9%, M7 11.3%) | compact 3 flow log |
+| Global routing overflow | 0 | 0 (32.3% of the resources; M5 18.9%, M7 11.3%) | compact 4 flow log |
 | Port buffers within 6 um | all | 2,393 of 2,393, worst 3.05 um | `make handoff`, port buffer check |
 | Timing models against the routed block | 10 ps | func 61 of 61 arcs within 0.3 ps, shift 66 of 66 within 0.4 ps, at SS, TT and FF | `make handoff` |
 | Scan shift through 16 chains | pass | pass, 1,374 shift cycles, 13,231 of 13,231 scan flops on the chains | `make scan-sim` |
