@@ -299,8 +299,8 @@ run reaches the clock tree, global routing and detailed routing.
      - 11,192 um2 of cells, 81,843 placed
      - route-9.rst
    * - compact 4, release 1.1's configuration with release 1.2's shift constraints
-     - 9ead35b, one clean build
-     - SIGNOFF PASS (27 passed; lock not applicable in the clone, passed in the main checkout) for ``spree_lhm_compact``; every own check and hand-off view passes
+     - 9ead35b, one clean build; record 09968b7
+     - SIGNOFF PASS (27 passed; lock not applicable in the clone, passed in the main checkout) for ``spree_lhm_compact``; release run 29 passed; every own check and hand-off view passes
      - +40.6 (sign-off, shift SS); func SS +74.8
      - 0
      - +23.0 SS, +5.1 FF (sign-off, func and shift); gated registers in shift +23.0 SS, +9.3 FF

@@ -184,11 +184,26 @@ it should:
    problem: 1000 gated registers launch no max path
    FAIL: 4 problems in shift timing of the gated registers
 
+Release run
+-----------
+
+runs/signoff.csv with compact 4's figures was committed (09968b7), and
+``signoff run signoff/spree_lhm_compact.toml --release -j 8`` ran at 09968b7
+on the same database, in a second clone beside the locked limits whose
+``build/`` pointed at the first (1,484 s):
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  slack        42 of 42 items passed, 271 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS spree_lhm_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 What stays open
 ---------------
 
 - The tree stage's shift session still loads both corners with the generated
   clock, so its first line reads the phantom miss above. It repairs port paths
   only, and compact 4's layout did not change for it.
-- No release run (``signoff run --release``) was made on compact 4, and no tag.
-  The tagged release 1.1 keeps compact 3's views with the old shift SDC.
+- Compact 4 is not tagged. The tagged release 1.1 keeps compact 3's views
+  with the old shift SDC.

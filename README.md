@@ -32,7 +32,7 @@ A tag is not carried with main, so the releases are listed here.
 
 Compact 4 is main's build of release 1.1's compact configuration with release
 1.2's shift constraints (section Compact outline derivative); it is signed
-off but not released.
+off, with a release run at 09968b7, but not tagged.
 
 ## Status
 
@@ -277,7 +277,9 @@ the same commit in the main checkout. Every own check, `make
 report-shift-gated` among them, and `make handoff` pass on it. Its layout came
 out as compact 3's (the same routing passes, wire and picture), and of the 15
 figures in runs/signoff.csv only `timed_endpoints` changed (43,790: the
-gate's test enable is now timed). No release run has been made on compact 4.
+gate's test enable is now timed). Its release run (`signoff run --release`
+at 09968b7 on its database, with those figures committed) ends **SIGNOFF
+PASS**, 29 passed, the lock check among them and the record 17 of 17.
 
 The figures below are compact 4's. Targets not listed are met as in release
 1.0's table, from the same sign-off groups (bench, coverage, mutants, gate
