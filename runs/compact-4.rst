@@ -15,8 +15,9 @@ Layout
 ------
 
 The layout came out as compact 3's. The tree stage's repair of shift hold
-reads the new constraints but repairs only paths from and to the ports, and it
-inserted what compact 3's did (after the repair +30.4 ps, as in compact 3).
+reads the new constraints but repairs only paths from and to the ports; it
+ends at +30.4 ps, as in compact 3, and the later stages below show that it
+inserted what compact 3's did.
 Global routing used 32.3% of the resources with no overflow (M5 18.87%, M7
 11.27%, 667,529 um), detailed routing went through the same nine passes
 (27,339, 3,487, ... 4 and 0 violations) to the same 536,146 um, the ECO
@@ -64,12 +65,11 @@ threads, and wrote the record (1,183 s to its last group):
    PASS  drc          3 of 3 items passed, 546 s
    PASS  ir           2 of 2 items passed, 570 s
    PASS  constrained  19 of 19 items passed, 1181 s
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    N/A   record       15 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS spree_lhm_compact: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
 The clone stood where the locked limits are not beside it, so the lock check
-had nothing to compare. ``signoff run signoff/spree_lhm_compact.toml --only
+had nothing to compare (its N/A line is left out of the excerpt above). ``signoff run signoff/spree_lhm_compact.toml --only
 lock`` in the main checkout at the same commit passed it (3 of 3 items).
 Compact 3 had 28 passed with the lock check among them.
 
