@@ -27,6 +27,8 @@ and IR drop. The picture drawn from the final GDS is compact-3-routed.png, byte
 for byte. The databases themselves were not compared, since compact 3's build
 is gone.
 
+.. image:: compact-3-routed.png
+
 .. code-block:: text
 
    before  shift  setup     31.8 ps  hold   -177.8 ps  tns hold  -28358.9 ps
